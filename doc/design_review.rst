@@ -4,10 +4,11 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. Each finding below was
 shown with a concrete failing case. A second reading of the plan added
-findings 11 to 15, and the pair protocol model added finding 16. Every
-finding was judged serious, and each has a fix in the specification and a
-bench run that covers it (the run names are the testbench's ``+test=``
-values).
+findings 11 to 15, the pair protocol model added finding 16, and the top's
+first placement added finding 17. Every finding was judged serious. Each of
+findings 1 to 16 has a fix in the specification and a bench run that covers
+it (the run names are the testbench's ``+test=`` values), and finding 17 has
+a fix in the plan and the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,13 @@ values).
        replay had already begun.
      - pair protocol model with the broken variant shown failing;
        ``reopen``
+   * - 17
+     - With each slice's 580 spine pins clustered in the 60 um of its spine
+       edge nearest the hub, the top's first global route at the 53% spine
+       overflowed by 40,911, most of it on M6 in the gcells along the
+       slices' spine edges beside the hub (run top-place-1).
+     - high
+     - The spine pins run along 150 um of the edge. The slice event word
+       drops the third SACK block, which ``SACK_BLOCKS`` = 2 does not keep
+       (238 to 174 bits), so 256 wires and 512 flops fewer cross the hub.
+     - the top's global route overflow in the run records

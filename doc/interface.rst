@@ -212,8 +212,8 @@ Rate rules:
 * ``tready`` is held low ahead of a first beat while no descriptor is free.
   Each slice has 256 descriptors, and 64 of them are held as the pairs'
   list tails, so at most 192 packets per slice are stored and unreleased.
-* Release reads one descriptor at most every second cycle, and the
-  descriptor table's single port serves ingress first. Sustained one- and
+* Release reads up to one descriptor a cycle, and the descriptor
+  table's single port serves ingress first. Sustained one- and
   two-beat traffic therefore leaves no port cycle for retransmit reads.
 
 Payload ring

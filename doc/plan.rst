@@ -95,7 +95,7 @@ scoreboard updater        the event pipeline, the one-cycle merge with its
                           bypasses, the open and closing vectors, the credit
                           register and the per-pair work table
 release                   frees acknowledged descriptors from each pending
-                          pair's head, at most one every second cycle, and
+                          pair's head, up to one a cycle, and
                           reports a closing pair's empty list
 retransmit scheduler      serves one pair's replay trigger at a time from its
                           cursor, replays from the ring or sends refetch
@@ -282,8 +282,13 @@ and the timer wheel. Each slice's die-side edge faces the north or south band
 and its spine edge faces the spine, so one set of slice pins serves all four
 orientations. In the slice's own (R0) frame the die-side edge is north, the
 spine edge is east and the outer edge is west. The hub at the middle of the
-spine holds the dispatcher, the arbiter and the credit registers, and each
-slice's spine pins are clustered at the end of its spine edge nearest the hub.
+spine holds the dispatcher, the arbiter and the credit registers. Each
+slice's spine pins run along its spine edge from the end nearest the hub
+for 150 um, nearly the whole edge, so the top's per-slice registers can
+spread along the spine instead of crowding the hub. The slice event word
+carries only the SACK blocks that a pair keeps (174 bits at
+``SACK_BLOCKS`` = 2), and the dispatcher does not register the link's third
+block.
 
 Starting utilization is a level's own standard-cell area at synthesis plus
 its own macros, over its placeable area. For a slice that is its core. For

@@ -40,11 +40,14 @@ set macro_slots [list \
   [list fakeregfile_64x64 2 [expr {$core_width - 34.0}] 0.0 R0] \
 ]
 
-# Pins by edge. The east group sits at the south end of the east edge,
-# nearest the hub. Each entry: edge, start and end along it in um, patterns.
+# Pins by edge. The spine group runs along the east edge from its south
+# end, nearest the hub, to 150 um. Clustered in the south 60 um, the four
+# slices' 2,300 spine wires overflowed the top's global route at the slice
+# edges beside the hub (see the top placement record). Each entry: edge,
+# start and end along it in um, patterns.
 set pin_groups [list \
   [list top 0.0 $core_width {in_* rf_*}] \
-  [list right 0.0 60.0 {ev_* crd_* rpl_* tmr_* reg_* clk rst_n slice_id* scan_*}] \
+  [list right 0.0 150.0 {ev_* crd_* rpl_* tmr_* reg_* clk rst_n slice_id* scan_*}] \
 ]
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}

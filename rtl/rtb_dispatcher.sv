@@ -30,7 +30,9 @@ module rtb_dispatcher
 
   // Input register
   logic         in_valid;
-  logic [239:0] in_data;
+  // Only the fields that a slice keeps are registered: the link's third
+  // SACK block is not read while SACK_BLOCKS is below three.
+  logic [EV_BITS+1:0] in_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,7 +44,7 @@ module rtb_dispatcher
 
   always_ff @(posedge clk) begin
     if (ev_valid && ev_ready) begin
-      in_data <= ev_data;
+      in_data <= ev_data[EV_BITS+1:0];
     end
   end
 
@@ -54,7 +56,7 @@ module rtb_dispatcher
 
   assign in_slice = in_data[7:6];
   assign in_kind_known = (in_data[11:8] < KIND_TIMEOUT);
-  assign link_word = {in_data[239:8], in_data[5:0]};
+  assign link_word = {in_data[EV_BITS+1:8], in_data[5:0]};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin

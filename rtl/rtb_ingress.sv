@@ -143,18 +143,21 @@ module rtb_ingress
   // Ready
   // The pins reach tready through a few gates, because a one-beat packet
   // must see tready low in the very next cycle. A first beat is only let in
-  // with a descriptor in hand for it.
-  logic one_beat;
-  logic next_first;
+  // with a descriptor in hand for it. Both outcomes that do not depend on
+  // the pins are formed first, so tvalid and tlast only pick between them.
+  logic ready_idle;
+  logic ready_after_last;
 
-  assign one_beat = accept && in_tlast && pin_first;
-  assign next_first = accept ? in_tlast : pin_first;
+  assign ready_idle = !pin_first || hand_next;
+  assign ready_after_last = !pin_first && hand_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_tready <= 1'b0;
+    end else if (accept) begin
+      in_tready <= !in_tlast || ready_after_last;
     end else begin
-      in_tready <= !one_beat && (!next_first || hand_next);
+      in_tready <= ready_idle;
     end
   end
 
@@ -236,9 +239,9 @@ module rtb_ingress
     end
   end
 
-  // Ring write. wr_seg is the segment of the last line written, which is
-  // the segment that the in_ring clears below have already entered. After a
-  // reset it names segment 7, as if line 511 had been written.
+  // Ring write. wr_seg is the segment of the last line written, so it
+  // enters a segment on the same edge as the in_ring clear of that segment
+  // below. After a reset it names segment 7, as if line 511 had been written.
   assign rw_en = ring_valid;
   assign rw_line = wp;
   assign rw_data = ring_data;

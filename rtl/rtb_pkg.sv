@@ -8,8 +8,11 @@ package rtb_pkg;
   localparam int SB_BITS = 32 + 64 * SACK_BLOCKS + SACK_BLOCKS;
   localparam int SB_MACROS = (SB_BITS + 63) / 64;
 
-  // Slice event word, pair bits 7:6 removed
-  localparam int EV_BITS = 238;
+  // Slice event word: the link's event with pair bits 7:6 removed, and with
+  // only the SACK blocks that a pair keeps (three at most, as on the link).
+  // The flags keep all four bits, since bit 2 still decides a replace.
+  localparam int EV_BLOCKS = (SACK_BLOCKS < 3) ? SACK_BLOCKS : 3;
+  localparam int EV_BITS = 46 + 64 * EV_BLOCKS;
   localparam int EV_PAIR_LSB = 0;
   localparam int EV_KIND_LSB = 6;
   localparam int EV_FLAGS_LSB = 10;

@@ -52,44 +52,22 @@ module rtb_release
     REL_CLOSE
   } rel_state_t;
 
-  // A packet is fully acknowledged when seq + len is not after the edge,
-  // that is when seq + len - edge is zero or negative. A carry-save step
-  // folds the three operands into two, and only the sign and the zero test
-  // are built, both as trees. A tree costs no more cells than a chain here,
-  // so synthesis has no reason to turn it into a long carry chain.
-  function automatic logic covered(input logic [31:0] seq, input logic [12:0] len,
-                                   input logic [31:0] edge_);
-    logic [31:0] a;
-    logic [31:0] b;
-    logic [31:0] c;
-    logic [31:0] sum;
-    logic [31:0] carry;
-    logic [31:0] generate_;
-    logic [31:0] propagate;
-    logic        zero;
-    a = seq;
-    b = 32'(len);
-    c = ~edge_;
-    sum = a ^ b ^ c;
-    carry = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
-
-    // seq + len - edge = sum + carry + 1, which is zero exactly when
-    // sum + carry is all ones, and that needs no carry at all
-    zero = &(sum ^ carry);
-
-    // Carry into bit 31, with the +1 folded into bit 0
-    generate_ = sum & carry;
-    propagate = sum | carry;
-    generate_[0] = generate_[0] | propagate[0];
-    generate_[31] = 1'b0;
-    propagate[31] = 1'b1;
+  // Serial-number order as a five-level compare tree: a is after b when
+  // a - b is positive as a signed number
+  function automatic logic after(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] less;
+    logic [31:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    less[31] = 1'b0;
+    equal[31] = 1'b1;
     for (int level = 1; level <= 5; level++) begin
       for (int i = 0; i < (32 >> level); i++) begin
-        generate_[i] = generate_[2*i+1] | (propagate[2*i+1] & generate_[2*i]);
-        propagate[i] = propagate[2*i+1] & propagate[2*i];
+        less[i] = less[2*i+1] | (equal[2*i+1] & less[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
       end
     end
-    return (sum[31] ^ carry[31] ^ generate_[0]) || zero;
+    return !(a[31] ^ b[31] ^ less[0]) && (a != b);
   endfunction
 
   rel_state_t  state;
@@ -104,8 +82,7 @@ module rtb_release
   logic [7:0]  data_index;
   logic        test_valid;
   logic [7:0]  test_index;
-  logic [31:0] desc_seq;
-  logic [12:0] desc_len;
+  logic [31:0] desc_end;
   logic [7:0]  desc_next;
   logic        free_pending;
   logic [7:0]  free_index;
@@ -163,14 +140,16 @@ module rtb_release
 
   assign rel_rd_pair = pair;
 
-  // Free test, one cycle after the data. The work table registers
-  // rel_rd_edge with its own writes forwarded, so it is the current edge
-  // while the pair stays the same, and an edge update that races the clear
-  // also sets rel_pending again and the set wins.
+  // Free test, one cycle after the data. A packet is fully acknowledged
+  // when its end (seq + len, added as the data is registered) is not after
+  // the edge. The work table registers rel_rd_edge with its own writes
+  // forwarded, so it is the current edge while the pair stays the same, and
+  // an edge update that races the clear also sets rel_pending again and the
+  // set wins.
   logic freeable;
   logic stop;
 
-  assign freeable = closing || covered(desc_seq, desc_len, rel_rd_edge);
+  assign freeable = closing || !after(desc_end, rel_rd_edge);
   assign stop = test_valid && !freeable;
 
   // Read chain. A word on d_rdata names the next descriptor; otherwise the
@@ -273,8 +252,7 @@ module rtb_release
     end
     if (data_valid) begin
       test_index <= data_index;
-      desc_seq <= d_rdata[DESC_SEQ_LSB +: 32];
-      desc_len <= d_rdata[DESC_LEN_LSB +: 13];
+      desc_end <= d_rdata[DESC_SEQ_LSB +: 32] + 32'(d_rdata[DESC_LEN_LSB +: 13]);
       desc_next <= d_rdata[DESC_NEXT_LSB +: 8];
     end
   end

@@ -50,7 +50,6 @@ module rtb_sb_updater
 
   // State word: edge 31:0, block j at 32+64j (start low, end high), valid bits on top
   localparam int BLOCKS = SACK_BLOCKS;
-  localparam int EV_BLOCKS = 3;
   localparam int BLOCK_LSB = 32;
   localparam int VALID_LSB = 32 + 64 * BLOCKS;
 
