@@ -3,7 +3,7 @@
 PYTHON_EXE ?= python3
 TIMED := /usr/bin/time -f "%e s, %M kB peak" -o
 
-.PHONY: slice-back slice-scan slice-cts slice-route slice-finish slice-gds slice-scan-sim
+.PHONY: slice-back slice-scan slice-cts slice-route slice-eco slice-finish slice-gds slice-scan-sim
 
 slice-back: slice-gds slice-scan-sim
 
@@ -20,9 +20,14 @@ slice-route: slice-cts
 	@$(STAMP) $(SLICE)/5_route.odb $(SLICE)/4_cts.odb flow/route.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
 	  sh -c '$(TIMED) $(SLICE)/5_route.time env $(SLICE_ENV) INPUT=$(SLICE)/4_cts.odb $(OPENROAD) -log $(SLICE)/5_route.log flow/route.tcl && $(call no_unmatched,$(SLICE)/5_route.log)'
 
-slice-finish: slice-route
-	@$(STAMP) $(SLICE)/6_final.odb $(SLICE)/5_route.odb flow/finish.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
-	  sh -c '$(TIMED) $(SLICE)/6_final.time env $(SLICE_ENV) INPUT=$(SLICE)/5_route.odb $(OPENROAD) -log $(SLICE)/6_final.log flow/finish.tcl && $(call no_unmatched,$(SLICE)/6_final.log)'
+# Timing repair on the routed database, with extracted parasitics
+slice-eco: slice-route
+	@$(STAMP) $(SLICE)/5_eco.odb $(SLICE)/5_route.odb flow/eco.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	  sh -c '$(TIMED) $(SLICE)/5_eco.time env $(SLICE_ENV) INPUT=$(SLICE)/5_route.odb $(OPENROAD) -log $(SLICE)/5_eco.log flow/eco.tcl && $(call no_unmatched,$(SLICE)/5_eco.log)'
+
+slice-finish: slice-eco
+	@$(STAMP) $(SLICE)/6_final.odb $(SLICE)/5_eco.odb flow/finish.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	  sh -c '$(TIMED) $(SLICE)/6_final.time env $(SLICE_ENV) INPUT=$(SLICE)/5_eco.odb $(OPENROAD) -log $(SLICE)/6_final.log flow/finish.tcl && $(call no_unmatched,$(SLICE)/6_final.log)'
 
 slice-gds: slice-finish
 	@$(STAMP) $(SLICE)/6_final.gds $(SLICE)/6_final.def flow/gds.py -- \

@@ -10,11 +10,14 @@ set_thread_count 8
 # Timing views. The standard cells come first so that the session's units
 # are ps and fF, as the constraints are written.
 define_corners slow fast
-foreach lib [kit_std_libs SS R] {
-  read_liberty -corner slow $lib
-}
-foreach lib [kit_std_libs FF R] {
-  read_liberty -corner fast $lib
+# SLVT is loaded for the clock tree's buffers and gates only.
+foreach vt {R SL} {
+  foreach lib [kit_std_libs SS $vt] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [kit_std_libs FF $vt] {
+    read_liberty -corner fast $lib
+  }
 }
 foreach lib $kit_macro_libs {
   read_liberty -corner slow $lib
@@ -30,6 +33,7 @@ proc load_design {input} {
   }
   read_lef $kit_tech_lef
   read_lef [kit_std_lef R]
+  read_lef [kit_std_lef SL]
   foreach lef $kit_macro_lefs {
     read_lef $lef
   }

@@ -15,6 +15,21 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# The tree is built of SLVT buffers and clock gates. In RVT the insertion
+# delay at SS was about 500 ps, against the slice's budget of 330 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_gate ICGx2_ASAP7_75t_SL
+unset_dont_use [get_lib_cells [concat $clock_buffers $clock_gate]]
+set gate_master [[ord::get_db] findMaster $clock_gate]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG*_R [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock gates moved to $clock_gate: $swapped"
+
 # Clock gates with many registers are cloned, one copy for each group of up
 # to 20 nearby registers. A gate then drives its group directly, which
 # narrows the spread of clock arrival at the registers.
@@ -101,24 +116,24 @@ foreach iterm $macro_clock_pins {
 puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 
 # Tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx12_ASAP7_75t_R \
+  -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Each macro clock pin joins the nearest leaf net of the ungated register tree
-set leaf_nets {}
+# Leaf buffers of the ungated register tree, for the macro clock pins
+set leaf_buffers {}
+set seen {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaf_nets [$net getName]]} {
+  if {[dict exists $seen [$net getName]]} {
     continue
   }
-  dict set leaf_nets [$net getName] {}
+  dict set seen [$net getName] 1
 
   # Buffers only, up to the clock port
   set driver NULL
@@ -130,7 +145,6 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} {
     continue
   }
-  set box [$driver getBBox]
   set upstream $net
   while {$upstream ne $clock_net} {
     set source NULL
@@ -145,33 +159,57 @@ foreach inst [$block getInsts] {
     set upstream [[$source findITerm A] getNet]
   }
   if {$upstream eq $clock_net} {
-    dict set leaf_nets [$net getName] [list $net \
+    set box [$driver getBBox]
+    lappend leaf_buffers [list $driver \
       [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-set leaf_nets [dict filter $leaf_nets value ?*]
+
+# A macro clock pin loads 25 fF, so a strong buffer stands beside the pin,
+# fed from the same net as the nearest leaf buffer. A copy of the leaf
+# buffer in the leaf's place clocked the macros up to 95 ps after the
+# registers.
+set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set macro_clock_offset [ord::microns_to_dbu 2.0]
+set index 0
 foreach iterm $macro_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance inf
-  dict for {name leaf} $leaf_nets {
-    lassign $leaf net x y
+  foreach leaf $leaf_buffers {
+    lassign $leaf driver x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no ungated register leaf for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+  set buffer [odb::dbInst_create $block $macro_clock_master "macro_clock_buffer$index"]
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $macro_clock_offset}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $macro_clock_offset}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block "macro_clock$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "Macro clock %s/%s on %s, fed beside %s, %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # Constraints again, now with propagated clocks and port budgets that count
 # from the tree's mean arrival

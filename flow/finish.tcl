@@ -33,18 +33,23 @@ write_verilog -remove_cells $physical_only $out_dir/6_final.v
 
 # Extraction with the platform's rules, or its wire RC if that fails. ASAP7
 # has one rule set, so the same parasitics are read for each corner.
+set spef $out_dir/6_final.spef
+file delete -force $spef
 define_process_corner -ext_model_index 0 X
 if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
   puts "Extraction failed: $message"
-  set parasitics "estimated from placement with $kit_dir/setRC.tcl, extraction failed"
+} else {
+  write_spef $spef
+}
+if {[file exists $spef]} {
+  set parasitics "extracted with $kit_dir/rcx_patterns.rules"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  set parasitics "estimated from placement with $kit_dir/setRC.tcl, since extraction gave no SPEF"
   set_wire_parasitics
   estimate_parasitics -placement
-} else {
-  set parasitics "extracted with $kit_dir/rcx_patterns.rules"
-  write_spef $out_dir/6_final.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/6_final.spef
-  }
 }
 
 set reports $out_dir/6_final_timing.rpt

@@ -39,5 +39,5 @@ set kit_clock_gate ICGx1_ASAP7_75t_R
 set kit_flop DFFHQNx1_ASAP7_75t_R
 
 # Cells kept out of mapping and repair. The fractional sizes crowd M1 pins,
-# and DFFHQx4 has no scan twin.
-set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+# DFFHQx4 has no scan twin, and SLVT is kept for the clock tree.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* *_ASAP7_75t_SL}
