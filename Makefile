@@ -118,3 +118,19 @@ bench:
 	@signoff run signoff/rtb_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 include flow/back.mk
+include flow/checks.mk
+
+## Sign-off: both levels rebuilt to GDS, the command's whole run on each,
+## then the project's own checks. Every step runs, and the target fails if
+## any step failed or the command's verdict is FAIL.
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) slice-gds slice-scan-sim || failed="$$failed slice-flow"; \
+	signoff run signoff/rtb_slice.toml || failed="$$failed signoff-rtb_slice"; \
+	$(MAKE) top-gds || failed="$$failed top-flow"; \
+	signoff run signoff/rtb_top.toml || failed="$$failed signoff-rtb_top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran; the verdicts are in build/signoff/*/report.json"

@@ -364,8 +364,10 @@ load. Synthesis gates every register bank that has an enable, which covers
 the tables, the pipeline registers and the input data registers. The input
 data registers are enabled by the port's own valid and ready, so the first
 beat and the first event after idle are captured. The wheel's macros have
-their own gate. Leakage counts in idle power, so RVT is the base Vt and LVT
-and SLVT are used for repair only (SLVT at most 28% of cells).
+their own gate. Leakage counts in idle power, so RVT is the base Vt. The
+clock tree's buffers and gates are SLVT, which brings a slice's insertion
+delay within its 330 ps budget (about 500 ps in RVT), and no other cell is
+LVT or SLVT (SLVT at most 28% of cells).
 
 Scan uses ASAP7's SDFH flops, swapped in by an ODB script because
 ``scan_replace`` fails on ASAP7, and clock gates with their test enable on

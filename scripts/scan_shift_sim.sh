@@ -1,16 +1,31 @@
 #!/bin/bash
-# Scan shift check of a slice netlist, one PASS or FAIL line for each chain.
-# Arguments: netlist, chain list, work folder (defaults: the final slice).
+# Scan shift check of a final netlist, with one PASS or FAIL line for each chain
+# Usage: scripts/scan_shift_sim.sh [NETLIST] [CHAIN_LIST] [WORK_FOLDER]
+#        scripts/scan_shift_sim.sh top [TOP_NETLIST] [TOP_CHAIN_LIST] [SLICE_NETLIST] [SLICE_CHAIN_LIST] [WORK_FOLDER]
 set -u
-
-netlist=${1:-build/rtb_slice/6_final.v}
-chains=${2:-build/rtb_slice/scan_chains.txt}
-work=${3:-build/rtb_slice/scan_sim}
 
 fail() {
   echo "FAIL: $*"
   exit 1
 }
+
+if [ "${1:-}" = top ]; then
+  level=top
+  netlist=${2:-build/rtb_top/6_final.v}
+  chains=${3:-build/rtb_top/scan_chains.txt}
+  slice_netlist=${4:-build/rtb_slice/6_final.v}
+  slice_chains=${5:-build/rtb_slice/scan_chains.txt}
+  work=${6:-build/rtb_top/scan_sim}
+  expected=18
+else
+  level=slice
+  netlist=${1:-build/rtb_slice/6_final.v}
+  chains=${2:-build/rtb_slice/scan_chains.txt}
+  slice_netlist=$netlist
+  slice_chains=$chains
+  work=${3:-build/rtb_slice/scan_sim}
+  expected=4
+fi
 
 # Tools and inputs
 for tool in iverilog vvp awk sed; do
@@ -18,7 +33,7 @@ for tool in iverilog vvp awk sed; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for file in "$netlist" "$chains" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
+for file in "$netlist" "$chains" "$slice_netlist" "$slice_chains" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work" || fail "cannot create $work"
@@ -29,11 +44,35 @@ awk '/^module ICGx1_ASAP7_75t_R/ { skip = 1 } !skip { print } skip && /^endmodul
   "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   | sed 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' > "$work/seq_cells.v"
 
-# Chain lengths from the chain list (chain, position, instance)
-lengths=$(awk '!/^#/ && NF == 3 { count[$1]++ } END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' "$chains")
-[ -n "$lengths" ] || fail "no chains in $chains"
+# Chain lengths from the chain lists (chain, position, instance). At the
+# top, slice k's chain c is top chain 4k + c, and the top's own two chains
+# are 16 and 17, whether its list numbers them 0 and 1 or 16 and 17.
+chain_counts() {
+  awk '/^#/ || NF == 0 { next }
+       NF != 3 || $1 !~ /^[0-9]+$/ { print "bad line " NR; next }
+       { count[$1]++ }
+       END { for (chain in count) print chain, count[chain] }' "$1" | sort -n
+}
+slice_counts=$(chain_counts "$slice_chains")
+echo "$slice_counts" | grep -q "^bad line" && fail "$slice_chains: $(echo "$slice_counts" | grep -m1 "^bad line")"
+[ "$(echo "$slice_counts" | awk 'NF == 2' | wc -l)" -eq 4 ] || fail "$slice_chains does not list four chains"
+if [ $level = slice ]; then
+  lengths=$(echo "$slice_counts" | awk '{ printf "+length%d=%d ", $1, $2 }')
+  defines=""
+  top_files=""
+else
+  top_counts=$(chain_counts "$chains")
+  echo "$top_counts" | grep -q "^bad line" && fail "$chains: $(echo "$top_counts" | grep -m1 "^bad line")"
+  [ "$(echo "$top_counts" | awk 'NF == 2' | wc -l)" -eq 2 ] || fail "$chains does not list two chains"
+  lengths=$(echo "$slice_counts" | awk '{ for (slice = 0; slice < 4; slice++) printf "+length%d=%d ", 4 * slice + $1, $2 }')
+  lengths="$lengths $(echo "$top_counts" | awk '{ printf "+length%d=%d ", ($1 < 16 ? $1 + 16 : $1), $2 }')"
+  defines="-DSCAN_TOP"
+  top_files=$netlist
+fi
+[ "$(echo "$lengths" | wc -w)" -eq $expected ] || fail "chain numbers not understood: $lengths"
 
-if ! iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
+# shellcheck disable=SC2086
+if ! iverilog -g2012 $defines -s scan_shift_tb -o "$work/scan_shift.vvp" \
   tb/scan/scan_shift_tb.sv \
   "$work/seq_cells.v" \
   "$models/asap7sc7p5t_AO_RVT_TT_201020.v" \
@@ -42,7 +81,7 @@ if ! iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   tb/cells/ICGx1_ASAP7_75t_R.sv \
   rtl/macros/*.sv \
-  "$netlist" > "$work/compile.log" 2>&1; then
+  "$slice_netlist" $top_files > "$work/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$work/compile.log" | tail -20
   fail "iverilog could not compile $netlist"
 fi
@@ -54,4 +93,4 @@ grep -E "^(PASS|FAIL)" "$work/sim.log"
 passed=$(grep -c "^PASS chain" "$work/sim.log")
 failed=$(grep -c "^FAIL" "$work/sim.log")
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 4 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq $expected ] && [ "$failed" -eq 0 ]

@@ -1,9 +1,14 @@
-// Scan shift check of the slice netlist, chain lengths from plusargs
+// Scan shift check of the slice netlist, or of the top's with SCAN_TOP
+// defined, chain lengths from plusargs
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
+`ifdef SCAN_TOP
+  localparam int CHAINS = 18;
+`else
   localparam int CHAINS = 4;
+`endif
   localparam int CHECKED = 256;
   localparam real PERIOD = 10.0;
 
@@ -19,13 +24,24 @@ module scan_shift_tb;
   logic [CHAINS-1:0] sent [];
   int longest;
 
-  // Functional inputs stay unconnected: shifting must not depend on them
+  // Functional inputs are left open, since shifting must not depend on them.
+  // In shift mode the ring clock runs with the core clock.
+`ifdef SCAN_TOP
+  rtb_top dut (
+    .clk      (clk),
+    .ring_clk (clk),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+`else
   rtb_slice dut (
     .clk      (clk),
     .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
+`endif
 
   always #(PERIOD / 2) clk = ~clk;
 
