@@ -22,6 +22,13 @@
   longint     replay_offer_cycle [256];
   longint     close_credit_cycle [256];
 
+  // Replay order on egress, and the cycles of timer replays of each pair.
+  // sweep_seen is the first timer replay of the last burst, which comes
+  // a few hundred cycles at most after the start of the sweep that sent it.
+  int         eg_order [$];
+  longint     timer_seen [256][$];
+  longint     sweep_seen = -100000;
+
   // Optional trace of one pair (+trace_pair=<n>)
   int trace_pair = -1;
   int trace_slice = -1;
@@ -145,6 +152,18 @@
     end
   endfunction
 
+  function automatic void timer_replay_seen(int p);
+    if (timer_seen[p].size() >= 64) void'(timer_seen[p].pop_front());
+    timer_seen[p].push_back(cyc);
+    if (cyc - sweep_seen > 2000) sweep_seen = cyc;
+  endfunction
+
+  // First timer replay of pair p after cycle c, or 0
+  function automatic longint timer_after(int p, longint c);
+    foreach (timer_seen[p][i]) if (timer_seen[p][i] > c) return timer_seen[p][i];
+    return 0;
+  endfunction
+
   // One clk edge in normal operation
   function automatic void monitor_cycle();
     bit judged;
@@ -192,6 +211,8 @@
         trace(int'(eg_tuser[7:0]), $sformatf("egress seq 0x%08h len %0d timer %0d", eg_tuser[39:8], eg_tuser[52:40], eg_tuser[62]));
         eg_seen_cycle[eg_tuser[7:0]] = cyc;
         eg_packets++;
+        eg_order.push_back(int'(eg_tuser[7:0]));
+        if (eg_tuser[62]) timer_replay_seen(int'(eg_tuser[7:0]));
       end
       eg_beats++;
       m.egress_beat(cyc, eg_offer, eg_tdata, eg_tkeep, eg_tlast, eg_tuser);
@@ -204,6 +225,7 @@
                                                rf_data[k][117], rf_data[k][118], rf_data[k][127], rf_data[k][39:8],
                                                rf_data[k][52:40], rf_data[k][84:77], rf_data[k][126:119], rf_data[k][116:85]));
         rf_requests++;
+        if (rf_data[k][117] && !rf_data[k][118]) timer_replay_seen(int'(rf_data[k][7:0]));
         m.refetch(cyc, rf_offer[k], k, rf_data[k]);
         rf_seen_cycle[rf_data[k][7:0]][kind] = cyc;
       end

@@ -67,6 +67,7 @@
   bit        ev_flush;
   int        auto_pairs [$];
   int        auto_ptr;
+  int        ev_block_pair = -1;
   int        ack_permille;
   int        partial_permille;
   int        sack_permille;
@@ -337,6 +338,10 @@
     end else if (ev_auto && auto_pairs.size() > 0) begin
       ev_data = engine_ack_word(auto_pairs[auto_ptr]);
       auto_ptr = (auto_ptr + 1) % auto_pairs.size();
+      ev_valid = 1;
+    end else if (ev_block_pair >= 0) begin
+      // an ACK that changes nothing, only to fill the pair's event slot
+      ev_data = ev_word(ev_block_pair, EV_ACK, 0, p_acked[ev_block_pair]);
       ev_valid = 1;
     end
   endfunction

@@ -385,7 +385,7 @@
     longint    restart;
     longint    bound;
     bit [31:0] r;
-    watchdog_limit = 80000;
+    watchdog_limit = 160000;
     victim = 64 + 37;
     guard = 2 * 64 + 50;
     for (int p = 0; p < 256; p++) list.push_back(p);
@@ -417,6 +417,18 @@
     drain();
     reg_read(REG_EXPIRIES, r);
     if (r == 0) bench_fail("EXPIRIES reads 0 after a timer replay");
+    check_counters();
+    timer_each_pair();
+    long_sweep();
+
+    // Every timer has fired once since the last restarts, so no expiry is
+    // left to count. A write of any value clears EXPIRIES.
+    cycles(2 * TICK_CYCLES + 1000);
+    reg_read(REG_EXPIRIES, r);
+    if (r == 0) bench_fail("EXPIRIES reads 0 after the long sweep");
+    reg_write(REG_EXPIRIES, 32'h8000_0001);
+    reg_expect(REG_EXPIRIES, 0);
+    reg_write(REG_RTO, 16);
     check_counters();
   endtask
 

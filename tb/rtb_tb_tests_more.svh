@@ -1,4 +1,5 @@
-// Scenarios around close and reopen, resets, idle wake-up, registers and ring wrap
+// Scenarios around close and reopen, resets, idle wake-up, registers, ring wrap,
+// the scheduler's order and the timer sweep
 // Compiled only where rtb_tb includes it, so the file may also be listed as a source
 `ifdef RTB_TB_BODY
 
@@ -292,7 +293,7 @@
     longint c0;
     longint beats0;
     longint ev0;
-    watchdog_limit = 30000;
+    watchdog_limit = 40000;
     m.exact_walk = 1;
     p = 7;
     q = 2 * 64 + 9;
@@ -326,6 +327,9 @@
     if (eg_packets + rf_requests != 2) bench_fail($sformatf("%0d replays, expected 2", eg_packets + rf_requests));
     ack_all(r);
     wait_quiet(32, 5000);
+    check_counters();
+    for (int k = 0; k < 4; k++) serve_in_turn(k);
+    port_share();
     check_counters();
   endtask
 
@@ -420,7 +424,7 @@
     longint first;
     longint c0;
     longint bound;
-    watchdog_limit = 80000;
+    watchdog_limit = 100000;
     m.exact_walk = 1;
     a = 64 + 1;
     b = 64 + 2;
@@ -463,6 +467,350 @@
     reg_write(REG_RTO, 16);
     drain();
     check_counters();
+    fill_and_overwrite();
+    check_counters();
+  endtask
+
+  // Triggers of different pairs are served in turn. Pair a is taken while
+  // a replay of x holds the streamer with egress stalled. Triggers of c and d
+  // and a second one of a then wait together, so c and d must leave before
+  // the second replay of a.
+  task automatic serve_in_turn(int k);
+    int        x;
+    int        a;
+    int        c;
+    int        d;
+    int        first;
+    int        second;
+    int        pos [int];
+    longint    c0;
+    x = k * 64 + 20;
+    a = k * 64 + 11;
+    c = k * 64 + 13;
+    d = k * 64 + 15;
+    open_pairs('{x, a, c, d});
+    queue_packet(x, 40, 16);
+    for (int j = 0; j < 3; j++) queue_packet(a, 1, rng.range(1, 16));
+    queue_packet(c, 1, 16);
+    queue_packet(d, 2, 16);
+    wait_ingress_idle();
+    cycles(16);
+
+    eg_mode = EGM_RANDOM;
+    eg_permille = 0;
+    first = eg_order.size();
+    c0 = cyc;
+    send_trigger(x);
+    while (!(eg_tvalid && eg_tuser[7:0] == 8'(x))) begin
+      @(tick);
+      if (cyc > c0 + 2000) bench_fail($sformatf("replay of pair %0d not offered on egress", x));
+    end
+    send_trigger(a);
+    cycles(40);
+
+    // the hole of the second trigger of a ends at its third packet
+    send_trigger(c);
+    send_trigger(d);
+    send_ack(a, p_acked[a], 4'b1001, {128'h0, blk(sent_seq(a, 2), sent_end(a, 2))});
+    wait_events_sent();
+    cycles(40);
+    eg_mode = EGM_ALWAYS;
+    wait_quiet(32, 5000);
+
+    second = -1;
+    for (int i = first; i < eg_order.size(); i++) begin
+      int p;
+      p = eg_order[i];
+      if (p == a && pos.exists(a)) begin
+        if (second < 0) second = i;
+      end else if (!pos.exists(p)) begin
+        pos[p] = i;
+      end
+    end
+    if (!pos.exists(x) || !pos.exists(a) || !pos.exists(c) || !pos.exists(d) || second < 0)
+      bench_fail($sformatf("replays of pairs %0d, %0d, %0d, %0d missing in the order test", x, a, c, d));
+    if (second < pos[c] || second < pos[d])
+      bench_fail($sformatf("second trigger of pair %0d served before the waiting pairs %0d and %0d", a, c, d));
+    ack_all(x);
+    ack_all(a);
+    ack_all(c);
+    ack_all(d);
+    wait_quiet(32, 5000);
+  endtask
+
+  // Release and the scheduler read the descriptor port together. On every
+  // slice, pair 62 replays 48 packets while pairs 30 to 61 each get an ACK
+  // for their one packet, so release walks many short lists during the
+  // replay. Every replay must come and every descriptor must be free again.
+  task automatic port_share();
+    int list[$];
+    for (int p = 0; p < 256; p++) ack_all(p);
+    for (int i = 0; i < 32; i++) for (int k = 0; k < 4; k++) list.push_back(k * 64 + 30 + i);
+    open_pairs(list);
+    open_pairs('{62, 64 + 62, 128 + 62, 192 + 62});
+    for (int j = 0; j < 48; j++) for (int k = 0; k < 4; k++) queue_packet(k * 64 + 62, 1, rng.range(1, 16));
+    foreach (list[i]) queue_packet(list[i], 1, 16);
+    wait_ingress_idle();
+    cycles(16);
+    for (int k = 0; k < 4; k++)
+      send_ack(k * 64 + 62, p_acked[k * 64 + 62], 4'b1001, {128'h0, blk(p_nxt[k * 64 + 62] + 16, p_nxt[k * 64 + 62] + 32)});
+    foreach (list[i]) ack_all(list[i]);
+    wait_quiet(32, 10000);
+    for (int k = 0; k < 4; k++) ack_all(k * 64 + 62);
+    wait_quiet(32, 10000);
+    wait_free_all();
+  endtask
+
+  // Each pair's own restart arms its timer, and the restarts of other pairs
+  // leave it alone. Slices 0 and 1 store one packet on each of their pairs
+  // while slices 2 and 3 are quiet, then the other way round. Pair 63 of a
+  // slice stores first, so every other restart of its slice comes after its
+  // own. Each pair must see a timer replay within RTO + 2 ticks of its
+  // restart, and a second one within RTO + 2 ticks of the first, whose
+  // service restarted it. The second one shows that the timer was armed by
+  // this pair's own restart and not left over from earlier traffic.
+  task automatic timer_each_pair();
+    reg_write(REG_RTO, 1);
+    for (int half = 0; half < 2; half++) begin
+      int     list[$];
+      longint c0;
+      bit     done;
+      for (int k = 2 * half; k < 2 * half + 2; k++) begin
+        list.push_back(k * 64 + 63);
+        for (int i = 0; i < 63; i++) list.push_back(k * 64 + i);
+      end
+      c0 = cyc;
+      foreach (list[i]) queue_packet(list[i], 1, 16);
+      wait_ingress_idle();
+      done = 0;
+      while (!done) begin
+        @(tick);
+        done = 1;
+        foreach (list[i]) begin
+          int     p;
+          longint from;
+          longint fired;
+          p = list[i];
+          fired = timer_after(p, c0);
+          if (fired != 0 && timer_after(p, fired + 1000) != 0) continue;
+          done = 0;
+          from = (fired == 0) ? m.pairs[p].last_restart : fired;
+          if (cyc > from + longint'(m.rto_high_after(from) + 2) * TICK_CYCLES + 600) begin
+            if (fired == 0) bench_fail($sformatf("no timer replay of pair %0d within RTO + 2 ticks of its restart in cycle %0d", p, from));
+            bench_fail($sformatf("no second timer replay of pair %0d within RTO + 2 ticks of the first in cycle %0d", p, from));
+          end
+        end
+      end
+      foreach (list[i]) ack_all(list[i]);
+      wait_quiet(64, 20000);
+    end
+  endtask
+
+  // A sweep held past the next tick by expiries that wait for their event
+  // slot. Every pair stores a packet just after a sweep, so all expire in
+  // the same later sweep, and link events for the slice being swept make
+  // each expiry wait 16 cycles.
+  //
+  // The next tick must still get its sweep: a pair served early in the long
+  // sweep is restarted then, and its next expiry comes within RTO + 1 ticks.
+  // Pairs a, mid and b move their edge shortly before the long sweep, so
+  // that sweep restarts all three with the same tick and RTO. RTO reads 3
+  // while the sweep reaches mid and is back at 1 before it reaches b, long
+  // after the next tick has begun. All three must expire in the same later
+  // sweep.
+  //
+  // SWEEP_ALLOWANCE covers a pair's place in a sweep, the event slot and
+  // the scheduler queue.
+  localparam int SWEEP_ALLOWANCE = 1000;
+
+  task automatic long_sweep();
+    int     s;
+    int     a;
+    int     mid;
+    int     b;
+    int     switch_at [3];
+    longint drops0;
+    longint first [256];
+    longint c0;
+    longint t0;
+    longint ta;
+    longint tm;
+    longint tb;
+    longint span;
+    a = 2;
+    mid = 2 * 64 + 20;
+    b = 3 * 64 + 62;
+    switch_at = '{62, 125, 187};
+    if (cyc - sweep_seen > 40000) bench_fail("bench: no recent timer replay to find the sweeps by");
+    reg_write(REG_RTO, 1);
+    while ((cyc - sweep_seen) % TICK_CYCLES != 1500) @(tick);
+    c0 = cyc;
+    for (int p = 0; p < 256; p++) queue_packet(p, 1, 16);
+    queue_packet(a, 1, 16);
+    queue_packet(mid, 1, 16);
+    queue_packet(b, 1, 16);
+    wait_ingress_idle();
+    if (cyc - c0 > 1000) bench_fail("bench: stores took too long to fit between two sweeps");
+
+    // a, mid and b restarted between the two sweeps, then events for the
+    // slice being swept from just before the long sweep on
+    while (cyc < c0 + 6000) @(tick);
+    send_ack(a, sent_end(a, 0));
+    send_ack(mid, sent_end(mid, 0));
+    send_ack(b, sent_end(b, 0));
+    wait_events_sent();
+    //
+    // Each drop of ev_ready sends one expiry, so the drops count the sweep's
+    // progress. A held event may not change, so the events move on to the
+    // next slice one expiry before its first: the last expiry of each slice
+    // goes out at once, and the other 253 wait.
+    while (cyc < c0 + 6100) @(tick);
+    t0 = cyc;
+    drops0 = ev_drops;
+    s = 0;
+    ev_block_pair = 1;
+    fork
+      begin
+        while (ev_drops - drops0 < 60) @(tick);
+        reg_write(REG_RTO, 3);
+        while (ev_drops - drops0 < 200) @(tick);
+        reg_write(REG_RTO, 1);
+      end
+    join_none
+    while (s < 3) begin
+      @(tick);
+      if (ev_drops - drops0 >= switch_at[s]) begin
+        s++;
+        ev_block_pair = s * 64 + 1;
+      end
+      if (cyc > t0 + 3 * TICK_CYCLES) bench_fail($sformatf("long sweep: %0d drops of ev_ready", ev_drops - drops0));
+    end
+    while (timer_after(255, t0) == 0) begin
+      @(tick);
+      if (cyc > t0 + 3 * TICK_CYCLES) bench_fail("long sweep: no timer replay of pair 255");
+    end
+    ev_block_pair = -1;
+    for (int p = 0; p < 256; p++) first[p] = timer_after(p, t0);
+    span = first[255] - first[0];
+    $display("NOTE long sweep: first timer replays of pairs 0 and 255 %0d cycles apart", span);
+    if (span < TICK_CYCLES + 100) bench_fail($sformatf("bench: the long sweep lasted only %0d cycles", span));
+
+    // the sweep of the next tick
+    for (int p = 0; p < 64; p++) begin
+      longint next;
+      if (p == a) continue;
+      next = 0;
+      while (next == 0) begin
+        next = timer_after(p, first[p] + 1000);
+        if (next == 0) begin
+          if (cyc > first[p] + 2 * TICK_CYCLES + SWEEP_ALLOWANCE)
+            bench_fail($sformatf("pair %0d: no timer replay within RTO + 1 ticks of the one in cycle %0d", p, first[p]));
+          @(tick);
+        end
+      end
+    end
+
+    // a, mid and b in one sweep
+    ta = 0;
+    tm = 0;
+    tb = 0;
+    while (ta == 0 || tm == 0 || tb == 0) begin
+      @(tick);
+      ta = timer_after(a, t0);
+      tm = timer_after(mid, t0);
+      tb = timer_after(b, t0);
+      if (cyc > t0 + 4 * TICK_CYCLES)
+        bench_fail($sformatf("no timer replay of pair %0d, %0d or %0d after the long sweep", a, mid, b));
+    end
+    $display("NOTE pairs %0d, %0d and %0d restarted in the long sweep: timer replays in cycles %0d, %0d and %0d",
+             a, mid, b, ta, tm, tb);
+    if (tm > ta + SWEEP_ALLOWANCE || ta > tm + SWEEP_ALLOWANCE)
+      bench_fail($sformatf("pairs %0d and %0d restarted in one sweep expired %0d cycles apart", a, mid, tm - ta));
+    if (tb > ta + SWEEP_ALLOWANCE || ta > tb + SWEEP_ALLOWANCE)
+      bench_fail($sformatf("pairs %0d and %0d restarted in one sweep expired %0d cycles apart", a, b, tb - ta));
+    for (int p = 0; p < 256; p++) ack_all(p);
+    wait_quiet(64, 20000);
+  endtask
+
+  // Every descriptor holds a packet that is replayed twice: by a trigger
+  // while it is still in the ring, where it must leave on egress, and by a
+  // timer expiry after the ring has been overwritten, where it must be
+  // refetched with near clear. Pairs 0 to 62 of every slice fill 189
+  // descriptors and pair 63 overwrites the ring. Two rounds, because the
+  // pairs' list tails hold no packet and move between rounds.
+  // FREE of every slice back at 192, read until it is
+  task automatic wait_free_all();
+    bit [31:0] r;
+    longint    c0;
+    c0 = cyc;
+    for (int k = 0; k < 4; k++) begin
+      r = 0;
+      while (r != DESCRIPTORS) begin
+        reg_read(slice_reg(REG_FREE, k), r);
+        if (cyc > c0 + 20000) bench_fail($sformatf("FREE of slice %0d reads %0d long after every packet was acknowledged", k, r));
+      end
+    end
+    $display("NOTE every descriptor free %0d cycles after the wait began", cyc - c0);
+  endtask
+
+  task automatic fill_and_overwrite();
+    int     list[$];
+    longint eg0;
+    longint rf0;
+    longint c0;
+    for (int k = 0; k < 4; k++) for (int i = 0; i < 64; i++) list.push_back(k * 64 + i);
+    open_pairs(list);
+    m.exact_walk = 0;
+    reg_write(REG_RTO, 1);
+    for (int round = 0; round < 2; round++) begin
+      wait_free_all();
+      $display("NOTE fill round %0d from cycle %0d", round, cyc);
+      for (int j = 0; j < 3; j++)
+        for (int i = 0; i < 63; i++)
+          for (int k = 0; k < 4; k++) queue_packet(k * 64 + i, 1, rng.range(1, 16));
+      wait_ingress_idle();
+      for (int k = 0; k < 4; k++)
+        if (m.slices[k].in_use != 189) bench_fail($sformatf("slice %0d holds %0d packets, expected 189", k, m.slices[k].in_use));
+
+      // replays from the ring, the hole ending past the newest packet
+      eg0 = eg_packets;
+      rf0 = rf_requests;
+      for (int i = 0; i < 63; i++)
+        for (int k = 0; k < 4; k++)
+          send_ack(k * 64 + i, p_acked[k * 64 + i], 4'b1001, {128'h0, blk(p_nxt[k * 64 + i] + 16, p_nxt[k * 64 + i] + 32)});
+      wait_events_sent();
+      c0 = cyc;
+      while (eg_packets - eg0 < 4 * 189) begin
+        @(tick);
+        if (cyc > c0 + 6000) bench_fail($sformatf("%0d of %0d packets replayed from the ring", eg_packets - eg0, 4 * 189));
+      end
+      if (rf_requests != rf0) bench_fail($sformatf("%0d refetches while every packet was in the ring", rf_requests - rf0));
+
+      // the ring overwritten, then timer replays as refetches
+      $display("NOTE fill round %0d: %0d replays from the ring by cycle %0d", round, eg_packets - eg0, cyc);
+      // The one-byte ACKs restart the timers after the overwrite, so the
+      // bench knows that the ring had moved on when each expiry came.
+      for (int k = 0; k < 4; k++) for (int j = 0; j < 3; j++) queue_packet(k * 64 + 63, 180, 16);
+      wait_ingress_idle();
+      for (int k = 0; k < 4; k++) ack_all(k * 64 + 63);
+      for (int i = 0; i < 63; i++)
+        for (int k = 0; k < 4; k++) send_ack(k * 64 + i, p_acked[k * 64 + i] + 1);
+      wait_events_sent();
+      c0 = cyc;
+      for (int i = 0; i < 63; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          while (rf_seen_cycle[k * 64 + i][RF_TIMER] <= c0) begin
+            @(tick);
+            if (cyc > c0 + 3 * TICK_CYCLES + 2000)
+              bench_fail($sformatf("no timer refetch of pair %0d after the ring was overwritten", k * 64 + i));
+          end
+        end
+      end
+      foreach (list[i]) ack_all(list[i]);
+      wait_quiet(64, 20000);
+    end
+    reg_write(REG_RTO, 16);
+    m.exact_walk = 1;
   endtask
 
 `endif
