@@ -3,23 +3,29 @@
 
 ## Slice views
 
-# The slice database is taken as it stands, so these targets never start
-# the slice flow. Point SLICE_DB at the routed database once it exists.
-SLICE_DB ?= $(SLICE)/3_place.odb
+# The slice's routed database and its extracted parasitics, taken as they
+# stand, so these targets never start the slice flow. For an earlier
+# database, give SLICE_DB and leave SLICE_SPEF empty: the views then use
+# wire estimates from placement.
+SLICE_DB ?= $(SLICE)/6_final.odb
+SLICE_SPEF ?= $(SLICE)/6_final.spef
+SLICE_GDS ?= $(SLICE)/6_final.gds
 SLICE_VIEWS := $(SLICE)/abstract
 SLICE_LEF := $(SLICE_VIEWS)/rtb_slice.lef
+SLICE_LIBS := $(SLICE_VIEWS)/rtb_slice_ss.lib $(SLICE_VIEWS)/rtb_slice_ff.lib
 SLICE_VIEW_CORNERS := ss ff tt
 ABSTRACT := flow/abstract.tcl $(KIT)
 
-.PHONY: slice-abstract top-floorplan top-pdn top-place
+.PHONY: slice-abstract top-floorplan top-pdn top-place top-scan top-cts top-route top-finish top-gds
 
 # One session a view, each with one corner loaded
 slice-abstract:
 	@$(STAMP) $(SLICE_LEF) $(SLICE_DB) $(ABSTRACT) -- \
 	  env INPUT=$(SLICE_DB) OUT_DIR=$(SLICE_VIEWS) VIEW=lef $(OPENROAD) -log $(SLICE_VIEWS)/lef.log flow/abstract.tcl
 	@for view in $(SLICE_VIEW_CORNERS); do \
-	  $(STAMP) $(SLICE_VIEWS)/rtb_slice_$$view.lib $(SLICE_DB) $(ABSTRACT) flow/rtb_slice.func.sdc -- \
-	    env INPUT=$(SLICE_DB) OUT_DIR=$(SLICE_VIEWS) VIEW=$$view $(OPENROAD) -log $(SLICE_VIEWS)/$$view.log flow/abstract.tcl \
+	  $(STAMP) $(SLICE_VIEWS)/rtb_slice_$$view.lib $(SLICE_DB) $(SLICE_SPEF) $(ABSTRACT) flow/rtb_slice.func.sdc -- \
+	    env INPUT=$(SLICE_DB) SPEF=$(SLICE_SPEF) OUT_DIR=$(SLICE_VIEWS) VIEW=$$view \
+	    $(OPENROAD) -log $(SLICE_VIEWS)/$$view.log flow/abstract.tcl \
 	    || exit 1; \
 	done
 
@@ -35,7 +41,36 @@ top-pdn: top-floorplan
 
 # The picture is drawn without a display
 top-place: top-pdn
-	@$(STAMP) $(TOP)/3_place.odb $(TOP)/2_pdn.odb $(SLICE_VIEWS)/rtb_slice_ss.lib $(SLICE_VIEWS)/rtb_slice_ff.lib \
-	  flow/top_place.tcl $(COMMON) $(TOP_CFG) $(TOP_SDC) -- \
+	@$(STAMP) $(TOP)/3_place.odb $(TOP)/2_pdn.odb $(SLICE_LIBS) \
+	  flow/top_place.tcl flow/top_procs.tcl $(COMMON) $(TOP_CFG) $(TOP_SDC) -- \
 	  sh -c 'env QT_QPA_PLATFORM=offscreen $(TOP_ENV) INPUT=$(TOP)/2_pdn.odb SLICE_VIEWS=$(SLICE_VIEWS) \
 	    $(OPENROAD) -log $(TOP)/3_place.log flow/top_place.tcl && $(call no_unmatched,$(TOP)/3_place.log)'
+
+## Top back end
+
+# Inputs that every back-end stage reads besides its own script
+TOP_BACK := flow/top_procs.tcl $(COMMON) $(TOP_CFG) $(TOP_SDC) $(SLICE_LIBS)
+TOP_BACK_ENV := $(TOP_ENV) SLICE_VIEWS=$(SLICE_VIEWS)
+
+# Scan flops replace the top's flops in place, so the stage legalises again
+top-scan: top-place
+	@$(STAMP) $(TOP)/3_scan.odb $(TOP)/3_place.odb flow/top_scan.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/3_scan.time env $(TOP_BACK_ENV) INPUT=$(TOP)/3_place.odb $(OPENROAD) -log $(TOP)/3_scan.log flow/top_scan.tcl && $(call no_unmatched,$(TOP)/3_scan.log)'
+
+top-cts: top-scan
+	@$(STAMP) $(TOP)/4_cts.odb $(TOP)/3_scan.odb flow/top_cts.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/4_cts.time env $(TOP_BACK_ENV) INPUT=$(TOP)/3_scan.odb $(OPENROAD) -log $(TOP)/4_cts.log flow/top_cts.tcl && $(call no_unmatched,$(TOP)/4_cts.log)'
+
+top-route: top-cts
+	@$(STAMP) $(TOP)/5_route.odb $(TOP)/4_cts.odb flow/top_route.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/5_route.time env $(TOP_BACK_ENV) INPUT=$(TOP)/4_cts.odb $(OPENROAD) -log $(TOP)/5_route.log flow/top_route.tcl && $(call no_unmatched,$(TOP)/5_route.log)'
+
+top-finish: top-route
+	@$(STAMP) $(TOP)/6_final.odb $(TOP)/5_route.odb flow/top_finish.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/6_final.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_route.odb $(OPENROAD) -log $(TOP)/6_final.log flow/top_finish.tcl && $(call no_unmatched,$(TOP)/6_final.log)'
+
+# The slice's cell takes its layout from the slice's own GDS
+top-gds: top-finish
+	@$(STAMP) $(TOP)/6_final.gds $(TOP)/6_final.def $(SLICE_LEF) $(SLICE_GDS) flow/top_gds.py -- \
+	  $(TIMED) $(TOP)/6_gds.time $(PYTHON_EXE) flow/top_gds.py $(TOP)/6_final.def $(SLICE_LEF) $(SLICE_GDS) \
+	    $(TOP)/6_final.gds $(TOP)/layout.png

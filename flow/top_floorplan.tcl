@@ -70,10 +70,12 @@ proc track_miss {layer coordinate} {
   return [expr {min($offset, $step - $offset)}]
 }
 
-# Worst and total miss of an instance's signal pins as placed
+# Worst and total miss of an instance's signal pins as placed, and the
+# worst on M4
 proc pin_miss {inst} {
   set worst 0
   set total 0
+  set worst_m4 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
@@ -88,21 +90,29 @@ proc pin_miss {inst} {
     set miss [track_miss [$layer getName] $centre]
     set worst [expr {max($worst, $miss)}]
     incr total $miss
+    if {[$layer getName] eq "M4"} {
+      set worst_m4 [expr {max($worst_m4, $miss)}]
+    }
   }
-  return [list $worst $total]
+  return [list $worst $total $worst_m4]
 }
 
 # The lowest origin at or above a start that puts an instance's pins best
-# on track, searched over one period of the M4 and M6 tracks (192 nm)
+# on track, searched over one period of the M4 and M6 tracks (192 nm). A
+# slice mirrored top to bottom must keep its M4 pins exactly on track and
+# leave the miss to the taller M6 pins. With its M4 pins 4 nm or 1 nm off,
+# the router found no access to the clock pin of either south slice
+# (DRT-0073).
 proc first_on_track {inst x start orient} {
   $inst setOrient $orient
   set best {}
   for {set step 0} {$step < 192} {incr step} {
     set y [expr {[dbu $start] + $step}]
     $inst setLocation [dbu $x] $y
-    lassign [pin_miss $inst] worst total
-    if {$best eq "" || $worst < [lindex $best 1] || ($worst == [lindex $best 1] && $total < [lindex $best 2])} {
-      set best [list $y $worst $total]
+    lassign [pin_miss $inst] worst total worst_m4
+    set score [expr {$worst + 1000 * $worst_m4}]
+    if {$best eq "" || $score < [lindex $best 1] || ($score == [lindex $best 1] && $total < [lindex $best 2])} {
+      set best [list $y $score $total]
     }
   }
   return [um [lindex $best 0]]
@@ -275,10 +285,12 @@ block_stretch $spine_x1 $channel_y0 $die_width $channel_y1 $east_windows
 # taps, and the rows stop short of each macro by its halo. Rows in the
 # windows keep two rows clear of the slices, because a rail next to a
 # slice's edge loses its vias to the slice's obstructions (PDN-0195).
+# The spine's rows end at the bands. With rows across the bands there,
+# legalisation put output registers in the bands, beside their pins.
 set core_y0 $row_margin
 set core_y1 [expr {$die_height - $row_margin}]
 set clearance [expr {2 * $row_height}]
-set row_regions [list [list $spine_x0 $core_y0 $spine_x1 $core_y1]]
+set row_regions [list [list $spine_x0 $spine_y0 $spine_x1 $spine_y1]]
 foreach window [concat $west_windows $east_windows] {
   lassign $window x0 x1
   lappend row_regions [list $x0 $core_y0 $x1 [expr {$spine_y0 - $clearance}]] \

@@ -6,10 +6,11 @@
 
 set ::env(LEVEL) rtb_top
 source flow/common.tcl
+source flow/top_procs.tcl
 read_liberty -corner slow $::env(SLICE_VIEWS)/rtb_slice_ss.lib
 read_liberty -corner fast $::env(SLICE_VIEWS)/rtb_slice_ff.lib
 load_design $::env(INPUT)
-read_constraints
+read_top_constraints
 set_wire_parasitics
 keep_out_cells
 set_routing_layers -signal $routing_layers -clock $routing_layers
@@ -91,8 +92,26 @@ foreach tie [list $kit_tie_low $kit_tie_high] {
   repair_tie_fanout -separation 1 $library/$cell/$port
 }
 
-# Repair, then legal placement and the new cells on the supplies
+# Port buffers and repair, then legal placement and the new cells on the
+# supplies. Only the inputs that wire straight to a slice (ingress and
+# refetch ready, up to 290 um along a band) get port buffers, which the
+# other ports keep off by dont_touch. Their repeaters go in the band
+# windows. Buffers on every port put 2,000 more cells in the windows and
+# the channel, and global routing had not ended after six minutes.
 estimate_parasitics -placement
+set held {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![string match in?_t* $name] && ![string match rf?_ready $name]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+buffer_ports -inputs
+foreach net $held {
+  $net setDoNotTouch 0
+}
 repair_design
 detailed_placement
 optimize_mirroring
@@ -166,21 +185,25 @@ puts $file [format "Cells outside the spine (repeater windows): %d, %.1f um2" $o
 puts $file [format "Cells moved into the spine after global placement: %d" $moved]
 close $file
 
-# Congestion: global routing of the placed top, five rounds of rip-up and
-# reroute, with the overflow counted by region. The router treats the top
-# routing layer as blocked over a block whose obstructions reach the layer
-# below it, which would close M7 over the slices. M8 is therefore given to
-# the router at no capacity, so that signals still stop at M7.
-set_routing_layers -signal M2-M8 -clock M2-M8
-set_global_routing_layer_adjustment M8 1.0
+# Congestion: global routing of the placed top, with the overflow counted
+# by region. Thirty rounds of rip-up and reroute, as in the slice: after
+# five, one 2D edge at a slice corner was still over, and the layer
+# assignment that followed reported 17,503 of overflow on M6 in the bands.
+# The same placement routed clean after 30.
+top_global_route_layers
 set congestion $out_dir/3_place_congestion.rpt
-global_route -allow_congestion -verbose -congestion_iterations 5 \
+file delete -force $congestion
+global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $congestion
 
+# The router writes the report only when overflow is left
 set overflow [dict create spine 0 hub 0 slices 0 bands 0 channels 0]
-set file [open $congestion]
-set text [read $file]
-close $file
+set text ""
+if {[file exists $congestion]} {
+  set file [open $congestion]
+  set text [read $file]
+  close $file
+}
 foreach {match amount x0 y0 x1 y1} [regexp -all -inline \
     {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
   set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
@@ -201,7 +224,7 @@ foreach {match amount x0 y0 x1 y1} [regexp -all -inline \
 set file [open $summary a]
 puts $file [format "Hub: x %.3f to %.3f um, y %.3f to %.3f um" \
   [um $spine_x0] [um $spine_x1] [um $hub_y0] [um $hub_y1]]
-puts $file "Global routing overflow by region (2D gcell edges, after five rounds):"
+puts $file "Global routing overflow by region (2D gcell edges; the log has it by layer):"
 dict for {region amount} $overflow {
   puts $file [format "  %-9s %6d" $region $amount]
 }
