@@ -60,8 +60,12 @@ set supply_pin_layer M6
 # Taps
 set tap_distance 25
 
-# Placement
-set place_density 0.60
+# Placement. Scan flops, the clock tree and repair add about 30% to the
+# cell area after global placement. At a density of 0.60 the busiest 10 um
+# bins reached 85 to 100% by the tree stage, and detailed routing had
+# 21,000 violations after 100 minutes of its first pass.
+set place_density 0.50
+set place_padding 1
 
 # Scan
 set scan_chains 4

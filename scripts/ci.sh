@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 cores=${CI_SIGNOFF_CORES:-6}
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 # One step: its command, log and verdict file
 step() {
@@ -29,7 +29,7 @@ step slice_flow make ci-flow
 step slice_early signoff run signoff/rtb_slice.toml -j "$cores" --early build/rtb_slice/3_gpl.odb --out build/signoff/ci_slice_early
 step top_synthesis make top-sdc
 step top_early signoff run signoff/rtb_top.toml -j "$cores" --early build/rtb_top/1_synth.v --out build/signoff/ci_top_early
-step slice_function signoff run signoff/rtb_slice.toml -j "$cores" --only lock,design,bench --out build/signoff/ci_slice_function
+step slice_function signoff run signoff/rtb_slice.toml -j "$cores" --only lock,design,bench,coverage --out build/signoff/ci_slice_function
 wait $function_job
 
 passed=0

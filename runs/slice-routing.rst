@@ -1,0 +1,54 @@
+Slice routing
+=============
+
+Run slice-3 took the current RTL from synthesis through the tree and into
+detailed routing. Placement met timing with room (+57.2 ps at SS), the scan
+stage left +13.6 ps, and the tree with its repair left +5.9 ps of setup and
++7.6 ps of hold. Global routing had no overflow, and after the repair on
+its parasitics the worst slacks were -12.0 ps (setup) and -0.4 ps (hold).
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage
+   M2        395103    158993   40.2%
+   M3        578042    266405   46.1%
+   M4        497184    115123   23.2%
+   M5        543794     91203   16.8%
+   M6        401984     53282   13.3%
+   total overflow 0
+
+Detailed routing did not converge. Its first pass was still running after
+100 minutes on eight threads, with 19 GB in use:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 7832 violations.
+       Completing 60% with 15286 violations.
+       Completing 80% with 21222 violations.
+       elapsed time = 00:58:05, memory = 19450.12 (MB).
+       Completing 90% with 21222 violations.
+       elapsed time = 01:11:23, memory = 19285.61 (MB).
+
+The violations came in three jumps, as if from a few regions rather than
+spread evenly. Standard-cell area in 10 um bins of the tree-stage database
+showed why: the busiest bins were full.
+
+.. code-block:: text
+
+   bin (um)           cell area   pins
+   50-60, 140-150        100%     3168   between ring bank 1 and the upper descriptor macro
+   100-110, 60-70         93%     2373   beside the spine pins
+   100-110, 50-60         92%     2244
+   100-110, 110-120       91%     2418
+   120-130, 90-100        90%     2884
+
+Global placement spread the synthesised cells to a density of 0.60, but
+the scan flops (wider than the flops they replace), the clock tree and the
+repairs then added about 30% to the cell area (6,313 um2 at synthesis,
+8,240 um2 after the tree), and legalisation packed the additions into the
+same bins. The 14 um channel between two macros filled completely.
+
+The run was stopped. The next run places at a density of 0.50 with one
+site of padding on the right of every cell in every legalisation, so that
+the cells added later find room where they are added.
