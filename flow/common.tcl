@@ -55,17 +55,7 @@ proc set_wire_parasitics {} {
 }
 
 proc keep_out_cells {} {
-  global kit_dont_use place_padding
-  if {[info exists place_padding]} {
-    set_placement_padding -global -right $place_padding
-    foreach lib [[ord::get_db] getLibs] {
-      foreach master [$lib getMasters] {
-        if {[$master isBlock]} {
-          set_placement_padding -masters [$master getName] -right 0
-        }
-      }
-    }
-  }
+  global kit_dont_use
   foreach pattern $kit_dont_use {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells]} {

@@ -65,7 +65,6 @@ set tap_distance 25
 # bins reached 85 to 100% by the tree stage, and detailed routing had
 # 21,000 violations after 100 minutes of its first pass.
 set place_density 0.50
-set place_padding 1
 
 # Scan
 set scan_chains 4

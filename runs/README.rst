@@ -80,3 +80,63 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      -
      -
      - 27/30 and 14/20 caught, 9 survivors listed (see mutant record)
+   * - synth-3
+     - rtb_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,459
+     - current RTL: release rewrite, 174-bit event word, pins along 150 um
+   * - slice-3
+     - rtb_slice
+     - detailed route, stopped
+     - +5.9 after the tree, -12.0 at global route
+     - -484.7
+     - -0.4
+     - 0
+     - 21,222 in pass 0
+     -
+     - SLVT tree; detailed routing did not converge (see routing record)
+   * - top-place-2 to 5
+     - rtb_top
+     - detailed placement, global route
+     - -185.8
+     - -4,624
+     - -10.7
+     - 0 (30 rounds)
+     -
+     - 15,048
+     - pins along 150 um (see top record)
+   * - top-cts-1
+     - rtb_top
+     - clock tree
+     - -145.5
+     - -1,403
+     - +8.1
+     -
+     -
+     -
+     - on the slice's tree-stage view; refetch valid misses
+   * - mutants-2
+     - rtb_top
+     - RTL, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 30/30 and 19/20 caught, 1 survivor (see second mutant record)
+   * - coverage-1
+     - both
+     - RTL, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - top 97.9% lines, 97.5% branches; slice 99.0% and 98.3%

@@ -49,6 +49,8 @@ repairs then added about 30% to the cell area (6,313 um2 at synthesis,
 8,240 um2 after the tree), and legalisation packed the additions into the
 same bins. The 14 um channel between two macros filled completely.
 
-The run was stopped. The next run places at a density of 0.50 with one
-site of padding on the right of every cell in every legalisation, so that
-the cells added later find room where they are added.
+The run was stopped. The next run placed at a density of 0.50 with one
+site of padding on the right of every standard cell, and its placement
+check failed on the padding beside five macros (DPL-0011), so the run
+after it (slice-5) places at a density of 0.50 without padding, which
+leaves the added cells about a fifth more room on average than at 0.60.
