@@ -54,3 +54,33 @@ site of padding on the right of every standard cell, and its placement
 check failed on the padding beside five macros (DPL-0011), so the run
 after it (slice-5) places at a density of 0.50 without padding, which
 leaves the added cells about a fifth more room on average than at 0.60.
+
+Run slice-5 placed at 0.50. Placement met setup by +13.2 ps (against
++57.2 ps at 0.60), the scan stage left -13.5 ps, and the tree with its
+repair +1.0 ps of setup and +8.3 ps of hold. The busiest 10 um bins at the
+tree stage fell from 100% to 85%, with four bins above 80% against about
+twelve before, and the macro channel from 100% to 79%. Global routing
+again had no overflow (M2 42.5%, M3 50.5%), and after its repair -8.9 ps
+and -1.3 ps. Detailed routing, however, went the same way:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 20% with 0 violations.
+       elapsed time = 00:03:55, memory = 11641.72 (MB).
+       Completing 30% with 6395 violations.
+       elapsed time = 00:08:07, memory = 14799.46 (MB).
+
+So density is not the cause, or not the only one. In both runs the
+violations arrive in jumps of 6,000 to 8,000 at the same points of the
+pass (30%, 60%, 80%), after a clean first 20%. The fakeram macros' LEFs
+block M1 to M4 over their whole footprint, pins included (each M4 pin is
+a 24 nm square at the edge, inside the M4 obstruction), and the jumps
+would fit the worker batches that reach the macros' pin columns. That is
+a lead, not a finding: no pass has finished, so no violation report has
+been read. The next step is a detailed route of the slice with the
+macros' obstructions pulled back from their pin edge (a run-time copy of
+each LEF, which the sign-off configuration would then name), and the
+violation report of the first pass read by type and place before any
+other change.
+
