@@ -142,7 +142,7 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - top 97.9% lines, 97.5% branches; slice 99.0% and 98.3%
    * - slice-5
      - rtb_slice
-     - detailed route, running at landing
+     - detailed route, stopped
      - +1.0 after the tree, -8.9 at global route
      - -32.6
      - -1.3
@@ -150,3 +150,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 6,395 at 30% of pass 0
      -
      - density 0.50: bins at most 85%; same stall (see routing record)
+   * - route-lef-1
+     - rtb_slice
+     - detailed route trial, stopped
+     -
+     -
+     -
+     - 0
+     - 5,723 at 30% of pass 0
+     -
+     - fakeram M4 obstruction pulled back 0.2 um: no change

@@ -78,9 +78,22 @@ block M1 to M4 over their whole footprint, pins included (each M4 pin is
 a 24 nm square at the edge, inside the M4 obstruction), and the jumps
 would fit the worker batches that reach the macros' pin columns. That is
 a lead, not a finding: no pass has finished, so no violation report has
-been read. The next step is a detailed route of the slice with the
-macros' obstructions pulled back from their pin edge (a run-time copy of
-each LEF, which the sign-off configuration would then name), and the
-violation report of the first pass read by type and place before any
-other change.
+been read.
+
+A trial (route-lef-1) tested the lead on slice-5's tree-stage database,
+written to DEF and read back with run-time copies of the two fakeram LEFs
+whose M4 obstruction starts 0.2 um in from the pin edge. The register
+file's LEF already starts its M4 obstruction 0.1 um in. The first pass
+went the same way, so the lead is not borne out:
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   elapsed time = 00:02:42, memory = 10569.66 (MB).
+   Completing 30% with 5723 violations.
+   elapsed time = 00:05:36, memory = 13744.18 (MB).
+
+The cause is still open. The next step is one first pass run to its end
+(about two hours on eight threads), so that its violation report can be
+read by type, layer and place before anything else is changed.
 
