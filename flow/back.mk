@@ -3,7 +3,7 @@
 PYTHON_EXE ?= python3
 TIMED := /usr/bin/time -f "%e s, %M kB peak" -o
 
-.PHONY: slice-back slice-scan slice-cts slice-route slice-eco slice-finish slice-gds slice-scan-sim
+.PHONY: slice-back slice-scan slice-cts slice-grt slice-route slice-eco slice-finish slice-gds slice-scan-sim
 
 slice-back: slice-gds slice-scan-sim
 
@@ -16,9 +16,13 @@ slice-cts: slice-scan
 	@$(STAMP) $(SLICE)/4_cts.odb $(SLICE)/3_scan.odb flow/cts.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
 	  sh -c '$(TIMED) $(SLICE)/4_cts.time env $(SLICE_ENV) INPUT=$(SLICE)/3_scan.odb $(OPENROAD) -log $(SLICE)/4_cts.log flow/cts.tcl && $(call no_unmatched,$(SLICE)/4_cts.log)'
 
-slice-route: slice-cts
-	@$(STAMP) $(SLICE)/5_route.odb $(SLICE)/4_cts.odb flow/route.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
-	  sh -c '$(TIMED) $(SLICE)/5_route.time env $(SLICE_ENV) INPUT=$(SLICE)/4_cts.odb $(OPENROAD) -log $(SLICE)/5_route.log flow/route.tcl && $(call no_unmatched,$(SLICE)/5_route.log)'
+slice-grt: slice-cts
+	@$(STAMP) $(SLICE)/5_grt.odb $(SLICE)/4_cts.odb flow/grt.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	  sh -c '$(TIMED) $(SLICE)/5_grt.time env $(SLICE_ENV) INPUT=$(SLICE)/4_cts.odb $(OPENROAD) -log $(SLICE)/5_grt.log flow/grt.tcl && $(call no_unmatched,$(SLICE)/5_grt.log)'
+
+slice-route: slice-grt
+	@$(STAMP) $(SLICE)/5_route.odb $(SLICE)/5_grt.odb flow/route.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	  sh -c '$(TIMED) $(SLICE)/5_route.time env $(SLICE_ENV) INPUT=$(SLICE)/5_grt.odb $(OPENROAD) -log $(SLICE)/5_route.log flow/route.tcl && $(call no_unmatched,$(SLICE)/5_route.log)'
 
 # Timing repair on the routed database, with extracted parasitics
 slice-eco: slice-route

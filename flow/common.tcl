@@ -5,7 +5,12 @@ set out_dir $::env(OUT_DIR)
 source flow/kit.tcl
 source flow/$level.cfg.tcl
 
-set_thread_count 8
+# Pinned, so that a run repeats exactly; THREADS only for trial runs
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+  set_thread_count $::env(THREADS)
+} else {
+  set_thread_count 8
+}
 
 # Timing views. The standard cells come first so that the session's units
 # are ps and fF, as the constraints are written.
