@@ -3,6 +3,7 @@
   "files": [
     "rtl/rtb_pkg.sv",
     "rtl/rtb_arm_queue.sv",
+    "rtl/rtb_clock_gate.sv",
     "rtl/rtb_desc_alloc.sv",
     "rtl/rtb_desc_table.sv",
     "rtl/rtb_ingress.sv",
@@ -36,7 +37,6 @@
   "bench": {
     "top": "rtb_tb",
     "files": [
-      "rtl/rtb_clock_gate.sv",
       "rtl/rtb_dispatcher.sv",
       "rtl/rtb_egress_arb.sv",
       "rtl/rtb_egress_merge.sv",

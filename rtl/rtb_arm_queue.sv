@@ -3,6 +3,8 @@
 module rtb_arm_queue (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
+  input  logic       wake,
   input  logic       in_valid,
   input  logic [5:0] in_pair,
   input  logic       upd_valid,
@@ -33,6 +35,9 @@ module rtb_arm_queue (
     end
     return {found[0], index[0]};
   endfunction
+
+  // Unit clock
+  logic gclk;
 
   logic [63:0] pending;
   logic [5:0]  start;
@@ -71,7 +76,7 @@ module rtb_arm_queue (
   end
 
   // A request set in the grant cycle stays pending
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       pending <= '0;
       start <= 6'd0;
@@ -85,8 +90,25 @@ module rtb_arm_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    tmr_pair <= grant_pair;
+  always_ff @(posedge gclk) begin
+    if (grant) begin
+      tmr_pair <= grant_pair;
+    end
   end
+
+  // Clock gate, open while a request waits or is sent. New requests come
+  // in on wake one cycle ahead.
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || wake || (|pending) || tmr_valid;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

@@ -6,6 +6,8 @@
 module rtb_desc_alloc (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
+  input  logic       wake,
 
   output logic       al_valid,
   output logic [7:0] al_index,
@@ -20,10 +22,13 @@ module rtb_desc_alloc (
   output logic [8:0] free_count
 );
 
+  // Unit clock
+  logic gclk;
+
   // Free bitmap
   logic [255:0] free;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       free <= {{192{1'b1}}, {64{1'b0}}};
     end else begin
@@ -67,7 +72,7 @@ module rtb_desc_alloc (
   logic offer_valid;
   logic taken;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       offer_valid <= 1'b1;
       al_index <= 8'd64;
@@ -86,7 +91,7 @@ module rtb_desc_alloc (
   assign al_next_valid = |group_any;
 
   // Descriptors outside every list
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       free_count <= 9'd192;
     end else if (dw_en && !fr_en) begin
@@ -95,5 +100,21 @@ module rtb_desc_alloc (
       free_count <= free_count + 9'd1;
     end
   end
+
+  // Clock gate. Takes and frees come in on wake one cycle ahead, from the
+  // ingress writer and release, and the offer refreshes while the gate
+  // stays open in the cycle after.
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || wake || taken;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

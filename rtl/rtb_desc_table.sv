@@ -5,6 +5,8 @@
 module rtb_desc_table (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  input  logic         wake,
 
   input  logic         dw_en,
   input  logic [7:0]   dw_index,
@@ -21,13 +23,16 @@ module rtb_desc_table (
   output logic [127:0] d_rdata
 );
 
+  // Unit clock, also the macros' clock
+  logic gclk;
+
   // Port arbitration
   logic b_first;
 
   assign da_grant = !dw_en && da_req && (!db_req || !b_first);
   assign db_grant = !dw_en && db_req && (!da_req || b_first);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       b_first <= 1'b0;
     end else if (da_grant) begin
@@ -55,7 +60,7 @@ module rtb_desc_table (
 
   // Low and high halves
   rtb_sram_256x64 u_sram_lo (
-    .clk   (clk),
+    .clk   (gclk),
     .ce    (access),
     .we    (dw_en),
     .addr  (addr),
@@ -64,12 +69,27 @@ module rtb_desc_table (
   );
 
   rtb_sram_256x64 u_sram_hi (
-    .clk   (clk),
+    .clk   (gclk),
     .ce    (access),
     .we    (dw_en),
     .addr  (addr),
     .wdata (dw_data[127:64]),
     .rdata (d_rdata[127:64])
+  );
+
+  // Clock gate, open one cycle ahead of any access by wake from the
+  // ingress writer, release and the retransmit scheduler
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || wake;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
   );
 
 endmodule

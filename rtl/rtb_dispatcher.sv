@@ -9,6 +9,7 @@ module rtb_dispatcher
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic                core_ready,
 
   input  logic                ev_valid,
@@ -18,6 +19,7 @@ module rtb_dispatcher
   input  logic                exp_valid,
   input  logic [7:0]          exp_pair,
   output logic                exp_ready,
+  input  logic                exp_soon,
 
   output logic [3:0]          s_ev_valid,
   output logic [EV_BITS-1:0]  s_ev_data [4],
@@ -84,8 +86,13 @@ module rtb_dispatcher
     end
   end
 
+  // Unit clock for the dispatch registers and the expiry wait. The input,
+  // ev_ready and credit registers stay on the free clock, because events
+  // and credits can arrive in any cycle.
+  logic gclk;
+
   // Dispatch registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       s_ev_valid <= '0;
     end else begin
@@ -93,7 +100,7 @@ module rtb_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int k = 0; k < 4; k++) begin
       if (link_hit[k]) begin
         s_ev_data[k] <= link_word;
@@ -110,16 +117,22 @@ module rtb_dispatcher
 
   assign exp_overdue = exp_valid && !exp_ready && (exp_wait == 5'd15);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       exp_wait <= '0;
-      ev_ready <= 1'b0;
     end else begin
       if (!exp_valid || exp_ready) begin
         exp_wait <= '0;
       end else if (!exp_wait[4]) begin
         exp_wait <= exp_wait + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_ready <= 1'b0;
+    end else begin
       ev_ready <= core_ready && !exp_overdue;
     end
   end
@@ -140,5 +153,21 @@ module rtb_dispatcher
       end
     end
   end
+
+  // Clock gate, open one cycle after an accepted link event and one cycle
+  // ahead of an expiry (exp_soon is the wheel's decide stage finding one)
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || (ev_valid && ev_ready) || in_valid || (|s_ev_valid) || exp_soon || exp_valid
+               || (|exp_wait);
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

@@ -7,6 +7,7 @@
 module rtb_egress_arb (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [3:0]   s_rpl_valid,
   output logic [3:0]   s_rpl_ready,
   input  logic [127:0] s_rpl_data [4],
@@ -45,6 +46,23 @@ module rtb_egress_arb (
     );
   end
 
+  // Clock gate for the merge stages, open one cycle after a slice beat
+  // arrives and while any stage holds one. The input skid buffers stay on
+  // the free clock, because a beat can arrive in any cycle.
+  logic gclk;
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || (|s_rpl_valid) || (|slice_valid) || (|half_valid) || eg_tvalid;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
   // North stage, slices 0 and 1
   logic [1:0]           half_valid;
   logic [1:0]           half_ready;
@@ -59,7 +77,7 @@ module rtb_egress_arb (
   rtb_egress_merge #(
     .WIDTH (BEAT_BITS)
   ) u_north (
-    .clk       (clk),
+    .clk       (gclk),
     .rst       (rst),
     .in_valid  (slice_valid[1:0]),
     .in_ready  (slice_ready[1:0]),
@@ -78,7 +96,7 @@ module rtb_egress_arb (
   rtb_egress_merge #(
     .WIDTH (BEAT_BITS)
   ) u_south (
-    .clk       (clk),
+    .clk       (gclk),
     .rst       (rst),
     .in_valid  (slice_valid[3:2]),
     .in_ready  (slice_ready[3:2]),
@@ -95,7 +113,7 @@ module rtb_egress_arb (
     .WIDTH    (BEAT_BITS),
     .SKID_OUT (1'b1)
   ) u_final (
-    .clk       (clk),
+    .clk       (gclk),
     .rst       (rst),
     .in_valid  (half_valid),
     .in_ready  (half_ready),

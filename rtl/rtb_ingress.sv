@@ -9,6 +9,8 @@ module rtb_ingress
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  output logic         busy,
 
   input  logic         in_tvalid,
   output logic         in_tready,
@@ -58,6 +60,10 @@ module rtb_ingress
 
   assign accept = in_tvalid && in_tready;
 
+  // Unit clock. The input register, tready and the first-beat flag stay on
+  // the free clock, because a beat can arrive in any cycle.
+  logic gclk;
+
   // tuser is only read at a first beat, so its register keeps the
   // packet's pair on every later beat
   always_ff @(posedge clk) begin
@@ -98,7 +104,7 @@ module rtb_ingress
   assign drop_first = beat_valid && beat_first && !pair_open;
   assign store_beat = beat_valid && (beat_first ? pair_open : pkt_store);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       pkt_store <= 1'b0;
       cnt_dropped <= 1'b0;
@@ -124,7 +130,7 @@ module rtb_ingress
   assign al_take = !rst && al_valid && hand_count != 2'd2;
   assign hand_next = hand_count == 2'd2 || al_next_valid || (hand_count == 2'd1 && !store_first);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       hand_count <= 2'd0;
     end else if (store_first && !al_take) begin
@@ -175,7 +181,7 @@ module rtb_ingress
 
   assign beat_index = beat_first ? 8'd0 : pkt_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (beat_valid && beat_first) begin
       pkt_pair <= beat_pair;
       pkt_seq <= beat_seq;
@@ -212,7 +218,7 @@ module rtb_ingress
   logic [7:0]   desc_tail;
   logic [7:0]   tail [64];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       ring_valid <= 1'b0;
       desc_valid <= 1'b0;
@@ -246,7 +252,7 @@ module rtb_ingress
   assign rw_line = wp;
   assign rw_data = ring_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       wp <= 9'd0;
       wr_seg <= 3'd7;
@@ -257,7 +263,7 @@ module rtb_ingress
   end
 
   // Tail table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       for (int p = 0; p < 64; p++) begin
         tail[p] <= 8'(p);
@@ -294,13 +300,13 @@ module rtb_ingress
 
   assign seg_enter = ring_valid && wp[5:0] == 6'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (desc_valid) begin
       seg_of[desc_tail] <= pkt_line[8:6];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       in_ring <= '0;
     end else begin
@@ -319,5 +325,22 @@ module rtb_ingress
   assign arm_valid = desc_valid;
   assign arm_pair = pkt_pair;
   assign cnt_stored = desc_valid;
+
+  // Clock gate, open from the cycle after an accepted beat while any beat,
+  // ring write or descriptor refill is in flight
+  logic gate_on;
+
+  assign busy = beat_valid || ring_valid || desc_valid || cnt_dropped || hand_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || accept || busy;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

@@ -1,6 +1,8 @@
 // Payload ring: 512 lines of 128 bits in two banks, line L in bank L[0]
 module rtb_payload_ring (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         wake,
 
   input  logic         rw_en,
   input  logic [8:0]   rw_line,
@@ -11,6 +13,9 @@ module rtb_payload_ring (
   output logic         rr_grant,
   output logic [127:0] rr_data
 );
+
+  // Unit clock, also the macros' clock
+  logic gclk;
 
   // Ingress write wins a bank conflict
   assign rr_grant = rr_req && !(rw_en && rw_line[0] == rr_line[0]);
@@ -25,7 +30,7 @@ module rtb_payload_ring (
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     rtb_sram_256x128 u_sram (
-      .clk   (clk),
+      .clk   (gclk),
       .ce    (bank_write[b] || bank_read[b]),
       .we    (bank_write[b]),
       .addr  (bank_write[b] ? rw_line[8:1] : rr_line[8:1]),
@@ -37,12 +42,27 @@ module rtb_payload_ring (
   // Read data select
   logic read_bank;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rr_grant) begin
       read_bank <= rr_line[0];
     end
   end
 
   assign rr_data = bank_rdata[read_bank];
+
+  // Clock gate, open one cycle ahead of any access by wake from the
+  // ingress writer and the retransmit scheduler
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= wake;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

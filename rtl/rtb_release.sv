@@ -13,6 +13,9 @@ module rtb_release
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
+  input  logic            wake,
+  output logic            busy,
 
   // Work table
   input  logic [63:0]     rel_pending,
@@ -97,8 +100,11 @@ module rtb_release
 
   assign pick_take = ((state == REL_IDLE) || walk_done) && pick_valid;
 
+  // Unit clock
+  logic gclk;
+
   rtb_round_robin u_pick (
-    .clk         (clk),
+    .clk         (gclk),
     .rst         (rst),
     .req         (rel_pending),
     .take        (pick_take),
@@ -107,7 +113,7 @@ module rtb_release
     .pick_onehot (pick_onehot)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (pick_take) begin
       pair <= pick_index;
       pair_sel <= pick_onehot;
@@ -132,7 +138,7 @@ module rtb_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     tail_seen <= tail_now;
     arriving <= pkt_active && (pkt_pair == pair);
     closing <= |(closing_vec & pair_sel);
@@ -187,7 +193,7 @@ module rtb_release
   assign rel_clear_pair = pair;
 
   // Walk
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       state <= REL_IDLE;
       cd_req <= 1'b0;
@@ -231,7 +237,7 @@ module rtb_release
   end
 
   // Read, data and test stages
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       data_valid <= 1'b0;
       test_valid <= 1'b0;
@@ -241,7 +247,7 @@ module rtb_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == REL_LOAD) begin
       issue_index <= head_now;
     end else if (!(da_req && da_grant)) begin
@@ -260,7 +266,7 @@ module rtb_release
   // The walk position moves at the test. The head table and the free output
   // follow one cycle later, so their enables come from registers, and the
   // head still moves on the edge where fr_en rises.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == REL_LOAD) begin
       head_cur <= head_now;
     end else if (test_valid && freeable) begin
@@ -275,7 +281,7 @@ module rtb_release
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       free_pending <= 1'b0;
       fr_en <= 1'b0;
@@ -288,7 +294,7 @@ module rtb_release
   assign cd_pair = pair;
 
   // Head table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       for (int p = 0; p < 64; p++) begin
         head[p] <= 8'(p);
@@ -305,5 +311,23 @@ module rtb_release
   for (genvar p = 0; p < 64; p++) begin : g_head_flat
     assign head_flat[8*p +: 8] = head[p];
   end
+
+  // Clock gate, open while a walk, a free or posted work is in flight. The
+  // updater's activity comes in on wake, because pending bits and the close
+  // handshake are its registers.
+  logic gate_on;
+
+  assign busy = state != REL_IDLE || data_valid || test_valid || free_pending || fr_en;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || wake || busy;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

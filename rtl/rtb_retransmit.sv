@@ -11,6 +11,9 @@ module rtb_retransmit
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
+  input  logic            wake,
+  output logic            busy,
   input  logic [1:0]      slice_id,
 
   // Work table
@@ -210,8 +213,11 @@ module rtb_retransmit
 
   assign pick_take = (state == WALK_IDLE) && pick_valid;
 
+  // Unit clock
+  logic gclk;
+
   rtb_round_robin u_pick (
-    .clk         (clk),
+    .clk         (gclk),
     .rst         (rst),
     .req         (rpl_pending),
     .take        (pick_take),
@@ -244,7 +250,7 @@ module rtb_retransmit
     cursor_valid_now = |(cursor_valid & pair_sel);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     tail_seen <= tail_now;
   end
 
@@ -327,7 +333,7 @@ module rtb_retransmit
   assign index_update = index_load ? index_next : index;
 
   // Walk sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       state <= WALK_IDLE;
       arm_valid <= 1'b0;
@@ -383,7 +389,7 @@ module rtb_retransmit
   end
 
   // Walk registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (pick_take) begin
       pair <= pick_index;
       pair_sel <= pick_onehot;
@@ -417,7 +423,7 @@ module rtb_retransmit
   end
 
   // Descriptor fields, then the serial-number tests
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == WALK_DATA) begin
       desc_pair <= d_rdata[DESC_PAIR_LSB +: 6];
       desc_seq <= d_rdata[DESC_SEQ_LSB +: 32];
@@ -428,7 +434,7 @@ module rtb_retransmit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (state == WALK_EVAL) begin
       pair_ok <= (desc_pair == pair);
       acked <= covered(desc_seq, desc_len, edge_ack);
@@ -445,7 +451,7 @@ module rtb_retransmit
   assign cursor_hit = fr_en && cursor_valid[fr_pair] && (cursor[fr_pair] == fr_index);
   assign done_write = (state == WALK_DONE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       cursor_valid <= '0;
     end else begin
@@ -460,7 +466,7 @@ module rtb_retransmit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int p = 0; p < 64; p++) begin
       if (done_write && pair_sel[p]) begin
         cursor[p] <= index;
@@ -503,7 +509,7 @@ module rtb_retransmit
 
   assign abort_load = job_abort && abort_ready && !rf_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       abort_ready <= 1'b0;
     end else begin
@@ -512,7 +518,7 @@ module rtb_retransmit
   end
 
   // Streamer job
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       job_busy <= 1'b0;
       job_abort <= 1'b0;
@@ -531,7 +537,7 @@ module rtb_retransmit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     job_ahead <= job_start ? seg_ahead : job_ahead_now;
     if (job_start) begin
       job_timer <= from_timer;
@@ -573,7 +579,7 @@ module rtb_retransmit
   end
 
   // Ring read stage, one cycle of read latency
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       read_valid <= 1'b0;
     end else begin
@@ -581,15 +587,17 @@ module rtb_retransmit
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_abort <= abort_now;
-    read_last <= abort_now || at_last_beat;
-    read_keep <= abort_now ? 16'h0000 : (at_last_beat ? job_last_keep : 16'hFFFF);
-    read_user <= {(job_beat == 8'd0), job_timer, job_beat, abort_now, job_len, job_seq, slice_id, job_pair};
+  always_ff @(posedge gclk) begin
+    if (granted || abort_now) begin
+      read_abort <= abort_now;
+      read_last <= abort_now || at_last_beat;
+      read_keep <= abort_now ? 16'h0000 : (at_last_beat ? job_last_keep : 16'hFFFF);
+      read_user <= {(job_beat == 8'd0), job_timer, job_beat, abort_now, job_len, job_seq, slice_id, job_pair};
+    end
   end
 
   rtb_replay_fifo u_fifo (
-    .clk       (clk),
+    .clk       (gclk),
     .rst       (rst),
     .push      (read_valid),
     .push_data (read_abort ? 128'd0 : rr_data),
@@ -618,7 +626,7 @@ module rtb_retransmit
 
   assign abort_offset = {1'b0, job_beat, 4'b0000};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (job_abort) begin
       abort_seq_low <= {1'b0, job_seq[12:0]} + {1'b0, abort_offset};
       abort_seq_high_plus <= job_seq[31:13] + 19'd1;
@@ -628,7 +636,7 @@ module rtb_retransmit
 
   assign abort_seq = {abort_seq_low[13] ? abort_seq_high_plus : job_seq[31:13], abort_seq_low[12:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       rf_valid <= 1'b0;
     end else if (walk_refetch || abort_load) begin
@@ -640,7 +648,7 @@ module rtb_retransmit
 
   // Request fields from the top: near, last beat index, cut, timer, edge,
   // offset in beats, handle, length, seq, pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (walk_refetch) begin
       rf_data <= {near, last_beat, 1'b0, from_timer, edge_ack, 8'd0,
                   desc_handle, desc_len, desc_seq, slice_id, pair};
@@ -651,7 +659,7 @@ module rtb_retransmit
   end
 
   // Counter pulses, one cycle after the transfer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       cnt_replay <= 1'b0;
       cnt_refetch <= 1'b0;
@@ -662,5 +670,24 @@ module rtb_retransmit
       cnt_abort <= rpl_valid && rpl_ready && rpl_user[53];
     end
   end
+
+  // Clock gate, open while a walk, a streamed packet, a refetch or a replay
+  // beat is in flight. Posted triggers and descriptor frees, which also move
+  // the cursors, come in on wake.
+  logic gate_on;
+
+  assign busy = state != WALK_IDLE || job_busy || job_abort || abort_ready || read_valid || fifo_count != 2'd0
+                || rpl_valid || rf_valid || arm_valid || cnt_replay || cnt_refetch || cnt_abort;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || wake || busy;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

@@ -10,6 +10,8 @@ module rtb_sb_updater
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
+  output logic                busy,
   input  logic [1:0]          slice_id,
 
   // Events
@@ -100,8 +102,13 @@ module rtb_sb_updater
   end
 
   always_ff @(posedge clk) begin
-    ev_q <= ev_data;
+    if (ev_valid) begin
+      ev_q <= ev_data;
+    end
   end
+
+  // Unit clock, for everything after the event register
+  logic gclk;
 
   // Event fields
   logic [5:0]  ev_pair;
@@ -157,7 +164,7 @@ module rtb_sb_updater
   // merge cycle has only a mux in front of its compares. Next cycle the
   // event now in stage 2 sits in the merge register, and the merge
   // register's event sits in the write-back copy.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       s2_valid <= 1'b0;
       s2_from_merge <= 1'b0;
@@ -169,26 +176,28 @@ module rtb_sb_updater
     end
   end
 
-  always_ff @(posedge clk) begin
-    s2_pair <= ev_pair;
-    s2_is_open <= (ev_kind == KIND_OPEN);
-    s2_is_ack <= (ev_kind == KIND_ACK);
-    s2_is_close <= (ev_kind == KIND_CLOSE);
-    s2_is_timeout <= (ev_kind == KIND_TIMEOUT);
-    s2_retransmit <= ev_flags[3];
-    s2_replace <= |ev_flags[2:0];
-    s2_ack <= ev_ack;
-    s2_ack_low_ones <= &ev_ack[15:0];
-    s2_blocks <= ev_blocks;
-    s2_block_valid <= ev_block_valid;
-    s2_block_live <= ev_block_live;
+  always_ff @(posedge gclk) begin
+    if (ev_q_valid) begin
+      s2_pair <= ev_pair;
+      s2_is_open <= (ev_kind == KIND_OPEN);
+      s2_is_ack <= (ev_kind == KIND_ACK);
+      s2_is_close <= (ev_kind == KIND_CLOSE);
+      s2_is_timeout <= (ev_kind == KIND_TIMEOUT);
+      s2_retransmit <= ev_flags[3];
+      s2_replace <= |ev_flags[2:0];
+      s2_ack <= ev_ack;
+      s2_ack_low_ones <= &ev_ack[15:0];
+      s2_blocks <= ev_blocks;
+      s2_block_valid <= ev_block_valid;
+      s2_block_live <= ev_block_live;
+    end
   end
 
   // Scoreboard
   logic [SB_BITS-1:0] sb_rdata;
 
   rtb_scoreboard u_scoreboard (
-    .clk     (clk),
+    .clk     (gclk),
     .rd_en   (ev_q_valid),
     .rd_addr (ev_pair),
     .rd_data (sb_rdata),
@@ -299,7 +308,7 @@ module rtb_sb_updater
 
   assign edge_is_ack = acc_open || (acc_ack && edge_moves);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       m_valid <= 1'b0;
       m_open <= 1'b0;
@@ -319,13 +328,15 @@ module rtb_sb_updater
     end
   end
 
-  always_ff @(posedge clk) begin
-    m_pair <= s2_pair;
-    m_state <= state_next;
-    m_edge_old <= edge_in;
-    m_ack_number <= s2_ack;
-    m_borrow <= below16(s2_ack[15:0], edge_in[15:0]);
-    m_low_ones <= edge_is_ack ? s2_ack_low_ones : &edge_in[15:0];
+  always_ff @(posedge gclk) begin
+    if (s2_valid) begin
+      m_pair <= s2_pair;
+      m_state <= state_next;
+      m_edge_old <= edge_in;
+      m_ack_number <= s2_ack;
+      m_borrow <= below16(s2_ack[15:0], edge_in[15:0]);
+      m_low_ones <= edge_is_ack ? s2_ack_low_ones : &edge_in[15:0];
+    end
   end
 
   // Close completion is taken only in a cycle without an event credit
@@ -336,7 +347,7 @@ module rtb_sb_updater
   assign cd_take = cd_req && !cd_ack && !event_credit;
 
   // Open and closing vectors change on the merge register edge
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       open_vec <= '0;
       closing_vec <= '0;
@@ -355,8 +366,10 @@ module rtb_sb_updater
   end
 
   // Write-back copy (edge 6)
-  always_ff @(posedge clk) begin
-    wb_state <= m_state;
+  always_ff @(posedge gclk) begin
+    if (m_valid) begin
+      wb_state <= m_state;
+    end
   end
 
   // Released bytes, ack - old edge when the edge moved
@@ -408,7 +421,7 @@ module rtb_sb_updater
   end
 
   // Credit register (edge 6)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       crd_valid <= 1'b0;
       cd_ack <= 1'b0;
@@ -420,15 +433,15 @@ module rtb_sb_updater
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (m_moved) begin
       crd_data <= {release_bytes, CRD_RELEASE, slice_id, m_pair};
+      arm_pair <= m_pair;
     end else if (m_open) begin
       crd_data <= {32'd0, CRD_OPEN, slice_id, m_pair};
-    end else begin
+    end else if (cd_take) begin
       crd_data <= {32'd0, CRD_CLOSE, slice_id, cd_pair};
     end
-    arm_pair <= m_pair;
   end
 
   // Work table write register (edge 6), the table is written on edge 7.
@@ -446,7 +459,7 @@ module rtb_sb_updater
 
   assign m_accepted = m_open || m_ack || m_close || m_timeout;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       wt_write <= 1'b0;
       wt_rel_set <= 1'b0;
@@ -460,7 +473,7 @@ module rtb_sb_updater
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (m_accepted) begin
       wt_pair <= m_pair;
       wt_edge <= m_edge;
@@ -470,7 +483,7 @@ module rtb_sb_updater
   end
 
   rtb_work_table u_work_table (
-    .clk              (clk),
+    .clk              (gclk),
     .rst              (rst),
     .wr_en            (wt_write),
     .wr_pair          (wt_pair),
@@ -492,6 +505,24 @@ module rtb_sb_updater
     .rpl_rd_from_head (rpl_rd_from_head),
     .rpl_clear        (rpl_clear),
     .rpl_clear_pair   (rpl_clear_pair)
+  );
+
+  // Clock gate, open from the cycle after an event arrives while any event,
+  // credit, table write or pending work of the table is in flight
+  logic gate_on;
+
+  assign busy = ev_q_valid || s2_valid || m_valid || crd_valid || cd_ack || arm_valid || wt_write
+                || (|rel_pending) || (|rpl_pending) || (|closing_vec);
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || ev_valid || busy;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
   );
 
 endmodule

@@ -141,6 +141,30 @@ module rtb_slice
   logic       arm_rtx_valid;
   logic [5:0] arm_rtx_pair;
 
+  // Unit activity for the clock gates. Each unit's gate opens one cycle
+  // ahead of its work from the units that hand it work.
+  logic busy_ingress;
+  logic busy_updater;
+  logic busy_release;
+  logic busy_retransmit;
+  logic in_accept;
+  logic wake_release;
+  logic wake_retransmit;
+  logic wake_alloc;
+  logic wake_desc;
+  logic wake_ring;
+  logic wake_arm;
+  logic wake_regs;
+
+  assign in_accept = in_tvalid && in_tready;
+  assign wake_release = busy_updater;
+  assign wake_retransmit = busy_updater || busy_release;
+  assign wake_alloc = in_accept || busy_ingress || busy_release;
+  assign wake_desc = busy_ingress || busy_release || busy_retransmit;
+  assign wake_ring = rst || busy_ingress || busy_retransmit;
+  assign wake_arm = busy_ingress || busy_updater || busy_retransmit;
+  assign wake_regs = busy_ingress || busy_retransmit;
+
   // Counter events
   logic cnt_stored;
   logic cnt_dropped;
@@ -151,6 +175,8 @@ module rtb_slice
   rtb_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
+    .busy          (busy_ingress),
     .in_tvalid     (in_tvalid),
     .in_tready     (in_tready),
     .in_tdata      (in_tdata),
@@ -181,6 +207,8 @@ module rtb_slice
 
   rtb_payload_ring u_ring (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .wake     (wake_ring),
     .rw_en    (rw_en),
     .rw_line  (rw_line),
     .rw_data  (rw_data),
@@ -193,6 +221,8 @@ module rtb_slice
   rtb_desc_table u_desc (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
+    .wake     (wake_desc),
     .dw_en    (dw_en),
     .dw_index (dw_index),
     .dw_data  (dw_data),
@@ -208,6 +238,8 @@ module rtb_slice
   rtb_desc_alloc u_alloc (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
+    .wake          (wake_alloc),
     .al_valid      (al_valid),
     .al_index      (al_index),
     .al_take       (al_take),
@@ -221,6 +253,8 @@ module rtb_slice
   rtb_sb_updater u_updater (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
+    .busy             (busy_updater),
     .slice_id         (slice_q),
     .ev_valid         (ev_valid),
     .ev_data          (ev_data),
@@ -250,6 +284,9 @@ module rtb_slice
   rtb_release u_release (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
+    .wake           (wake_release),
+    .busy           (busy_release),
     .rel_pending    (rel_pending),
     .closing_vec    (closing_vec),
     .rel_rd_pair    (rel_rd_pair),
@@ -275,6 +312,9 @@ module rtb_slice
   rtb_retransmit u_retransmit (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
+    .wake             (wake_retransmit),
+    .busy             (busy_retransmit),
     .slice_id         (slice_q),
     .rpl_pending      (rpl_pending),
     .rpl_rd_pair      (rpl_rd_pair),
@@ -317,6 +357,8 @@ module rtb_slice
   rtb_arm_queue u_arm (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
+    .wake         (wake_arm),
     .in_valid     (arm_in_valid),
     .in_pair      (arm_in_pair),
     .upd_valid    (arm_upd_valid),
@@ -330,6 +372,8 @@ module rtb_slice
   rtb_slice_regs u_regs (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
+    .wake        (wake_regs),
     .reg_valid   (reg_valid),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),

@@ -2,6 +2,8 @@
 module rtb_slice_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
+  input  logic        wake,
 
   // Register bus
   input  logic        reg_valid,
@@ -35,9 +37,15 @@ module rtb_slice_regs (
   end
 
   always_ff @(posedge clk) begin
-    req_write <= reg_write;
-    req_addr <= reg_addr;
+    if (reg_valid) begin
+      req_write <= reg_write;
+      req_addr <= reg_addr;
+    end
   end
+
+  // Unit clock. The request register above stays on the free clock,
+  // because a request can arrive in any cycle.
+  logic gclk;
 
   // Saturating counters, in address order. A clear in the same cycle as a
   // count wins, and that count is lost. Each counter is two 16-bit halves,
@@ -57,7 +65,7 @@ module rtb_slice_regs (
     assign count_clear[c] = req_valid && req_write && (req_addr == 3'(c));
     assign count_step[c] = count_event[c] && !full[c];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (rst || count_clear[c]) begin
         count[c] <= 32'd0;
         low_ones[c] <= 1'b0;
@@ -72,7 +80,7 @@ module rtb_slice_regs (
   end
 
   // Read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       reg_rdata <= 32'd0;
     end else if (req_valid) begin
@@ -87,5 +95,20 @@ module rtb_slice_regs (
       endcase
     end
   end
+
+  // Clock gate, open for a request and, by wake, one cycle ahead of every
+  // counted event
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || wake || reg_valid || req_valid;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule

@@ -17,6 +17,7 @@ module rtb_timer_wheel (
   output logic        exp_valid,
   output logic [7:0]  exp_pair,
   input  logic        exp_ready,
+  output logic        exp_soon,
   output logic        cnt_expiry
 );
 
@@ -26,6 +27,7 @@ module rtb_timer_wheel (
   logic [255:0] restart;
   logic [255:0] restart_set;
   logic [255:0] restart_clear;
+  logic         do_restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -37,7 +39,9 @@ module rtb_timer_wheel (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      req_pair[k] <= tmr_pair[k];
+      if (tmr_valid[k]) begin
+        req_pair[k] <= tmr_pair[k];
+      end
     end
   end
 
@@ -49,11 +53,16 @@ module rtb_timer_wheel (
     end
   end
 
-  // A set wins over a clear of the same bit
+  // A set wins over a clear of the same bit. The bank is clocked only in
+  // cycles with a set or a clear.
+  logic restart_change;
+
+  assign restart_change = (|req_valid) || do_restart;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       restart <= '0;
-    end else begin
+    end else if (restart_change) begin
       restart <= (restart & ~restart_clear) | restart_set;
     end
   end
@@ -105,7 +114,12 @@ module rtb_timer_wheel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Sweep clock, for the sweep pipeline, the expiry register and the SRAM
+  // input registers. The restart bits and the tick counter above stay on
+  // the free clock.
+  logic gclk;
+
+  always_ff @(posedge gclk) begin
     if (start) begin
       sweep_tick <= tick;
       sweep_rto <= rto_ticks;
@@ -133,7 +147,6 @@ module rtb_timer_wheel (
   logic [31:0] deadline_gap;
   logic        cmp_expired;
   logic        exp_free;
-  logic        do_restart;
   logic        do_disarm;
   logic        stall;
   logic        exp_load;
@@ -155,7 +168,7 @@ module rtb_timer_wheel (
   assign exp_load = do_disarm;
   assign issue_read = walking && !stall && !do_restart && !do_disarm && !sweep && !read_pair[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       walking <= 1'b0;
       read_pair <= '0;
@@ -187,7 +200,7 @@ module rtb_timer_wheel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (issue_read) begin
       read_slot_pair <= read_pair[7:0];
     end
@@ -210,7 +223,7 @@ module rtb_timer_wheel (
   end
 
   // Expiry output register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       exp_valid <= 1'b0;
       cnt_expiry <= 1'b0;
@@ -224,7 +237,7 @@ module rtb_timer_wheel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (exp_load) begin
       exp_pair <= dec_pair;
     end
@@ -238,7 +251,7 @@ module rtb_timer_wheel (
   logic [31:0] ram_wdata_deadline;
   logic        ram_wdata_armed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       ram_ce_deadline <= 1'b0;
       ram_access <= 1'b0;
@@ -249,7 +262,7 @@ module rtb_timer_wheel (
   end
 
   // Reset sweep, then decide-stage writes, then reads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (sweep) begin
       ram_we <= 1'b1;
       ram_addr <= clear_addr;
@@ -264,11 +277,31 @@ module rtb_timer_wheel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (do_restart) begin
       ram_wdata_deadline <= new_deadline;
     end
   end
+
+  // Sweep clock gate, open from the cycle after a tick until the sweep and
+  // its expiry have finished, and during the reset sweep
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || sweep || tick_step || tick_pending || walking || read_valid || cmp_valid
+               || dec_valid || exp_valid || cnt_expiry || ram_access;
+  end
+
+  rtb_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+  // An expiry is found in the decide stage one cycle before it loads the
+  // expiry register, early enough for the dispatcher's clock gate
+  assign exp_soon = dec_valid && dec_expired && !dec_restart;
 
   // SRAM clock, running only in cycles with an access
   logic ram_clk;

@@ -302,6 +302,7 @@ module rtb_top
   logic        exp_ready;
   logic [15:0] rto_ticks;
   logic        cnt_expiry;
+  logic        exp_soon;
 
   rtb_timer_wheel u_wheel (
     .clk        (clk),
@@ -314,6 +315,7 @@ module rtb_top
     .exp_valid  (exp_valid),
     .exp_pair   (exp_pair),
     .exp_ready  (exp_ready),
+    .exp_soon   (exp_soon),
     .cnt_expiry (cnt_expiry)
   );
 
@@ -321,6 +323,7 @@ module rtb_top
   rtb_dispatcher u_dispatch (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .core_ready      (core_ready),
     .ev_valid        (ev_valid),
     .ev_ready        (ev_ready),
@@ -328,6 +331,7 @@ module rtb_top
     .exp_valid       (exp_valid),
     .exp_pair        (exp_pair),
     .exp_ready       (exp_ready),
+    .exp_soon        (exp_soon),
     .s_ev_valid      (s_ev_valid),
     .s_ev_data       (s_ev_data),
     .s_crd_valid     (s_crd_valid),
@@ -340,6 +344,7 @@ module rtb_top
   rtb_egress_arb u_egress (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .s_rpl_valid (s_rpl_valid),
     .s_rpl_ready (s_rpl_ready),
     .s_rpl_data  (s_rpl_data),
@@ -385,6 +390,7 @@ module rtb_top
   rtb_top_regs u_regs (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .creq_valid  (creq_valid),
     .creq_write  (creq_write),
     .creq_addr   (creq_addr),
@@ -394,6 +400,7 @@ module rtb_top
     .cresp_rdata (cresp_rdata),
     .rto_ticks   (rto_ticks),
     .cnt_expiry  (cnt_expiry),
+    .exp_valid   (exp_valid),
     .s_reg_valid (s_reg_valid),
     .s_reg_write (s_reg_write),
     .s_reg_addr  (s_reg_addr),

@@ -5,6 +5,7 @@
 module rtb_top_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        creq_valid,
   input  logic        creq_write,
   input  logic [15:0] creq_addr,
@@ -14,6 +15,7 @@ module rtb_top_regs (
   output logic [31:0] cresp_rdata,
   output logic [15:0] rto_ticks,
   input  logic        cnt_expiry,
+  input  logic        exp_valid,
   output logic [3:0]  s_reg_valid,
   output logic        s_reg_write,
   output logic [2:0]  s_reg_addr,
@@ -79,6 +81,11 @@ module rtb_top_regs (
     end
   end
 
+  // Unit clock for the hub registers and the response. The request
+  // registers above stay on the free clock, because a request can arrive
+  // in any cycle.
+  logic gclk;
+
   // RTO and EXPIRIES
   logic [31:0] expiries;
   logic        rto_write;
@@ -87,7 +94,7 @@ module rtb_top_regs (
   assign rto_write = local_valid && local_write && !local_error && local_select[0];
   assign expiries_clear = local_valid && local_write && !local_error && local_select[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       rto_ticks <= RTO_RESET;
       expiries <= '0;
@@ -106,7 +113,7 @@ module rtb_top_regs (
   // Slice read data, two cycles after the request flops
   logic [1:0] slice_wait;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       slice_wait <= '0;
     end else begin
@@ -125,7 +132,7 @@ module rtb_top_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       cresp_valid <= 1'b0;
     end else begin
@@ -133,7 +140,7 @@ module rtb_top_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (local_valid) begin
       cresp_error <= local_error;
       cresp_rdata <= (local_write || local_error) ? 32'd0 : local_rdata;
@@ -142,5 +149,22 @@ module rtb_top_regs (
       cresp_rdata <= slice_write ? 32'd0 : s_reg_rdata[slice_index];
     end
   end
+
+  // Clock gate, open for a request and one cycle ahead of every counted
+  // expiry (the wheel's expiry register is counted when the dispatcher
+  // takes it)
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || creq_valid || local_valid || (|s_reg_valid) || (|slice_wait) || cresp_valid
+               || exp_valid || cnt_expiry;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
 
 endmodule
