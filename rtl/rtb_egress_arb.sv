@@ -46,22 +46,9 @@ module rtb_egress_arb (
     );
   end
 
-  // Clock gate for the merge stages, open one cycle after a slice beat
-  // arrives and while any stage holds one. The input skid buffers stay on
-  // the free clock, because a beat can arrive in any cycle.
+  // Clock of the merge stages. The input skid buffers stay on the free
+  // clock, because a beat can arrive in any cycle.
   logic gclk;
-  logic gate_on;
-
-  always_ff @(posedge clk) begin
-    gate_on <= rst || (|s_rpl_valid) || (|slice_valid) || (|half_valid) || eg_tvalid;
-  end
-
-  rtb_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_on),
-    .test_enable (scan_en),
-    .gated_clk   (gclk)
-  );
 
   // North stage, slices 0 and 1
   logic [1:0]           half_valid;
@@ -123,6 +110,21 @@ module rtb_egress_arb (
     .out_ready (eg_tready),
     .out_last  (eg_tlast),
     .out_data  ({eg_tuser, eg_tkeep, eg_tdata})
+  );
+
+  // Clock gate, open one cycle after a slice beat arrives and while any
+  // stage holds one
+  logic gate_on;
+
+  always_ff @(posedge clk) begin
+    gate_on <= rst || (|s_rpl_valid) || (|slice_valid) || (|half_valid) || eg_tvalid;
+  end
+
+  rtb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
   );
 
 endmodule
