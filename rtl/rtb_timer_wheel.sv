@@ -54,15 +54,24 @@ module rtb_timer_wheel (
   end
 
   // A set wins over a clear of the same bit. The bank is clocked only in
-  // cycles with a set or a clear.
+  // cycles with a reset, a set or a clear. Synthesis does not gate a bank
+  // whose reset overrides its enable, so it has its own gate here.
   logic restart_change;
+  logic restart_clk;
 
-  assign restart_change = (|req_valid) || do_restart;
+  assign restart_change = rst || (|req_valid) || do_restart;
 
-  always_ff @(posedge clk) begin
+  rtb_clock_gate u_restart_gate (
+    .clk         (clk),
+    .enable      (restart_change),
+    .test_enable (scan_en),
+    .gated_clk   (restart_clk)
+  );
+
+  always_ff @(posedge restart_clk) begin
     if (rst) begin
       restart <= '0;
-    end else if (restart_change) begin
+    end else begin
       restart <= (restart & ~restart_clear) | restart_set;
     end
   end
