@@ -360,11 +360,110 @@ Power and test
 --------------
 
 Idle standard-cell power, clock tree included, must stay under 15% of full
-load. Synthesis gates every register bank that has an enable, which covers
-the tables, the pipeline registers and the input data registers. The input
-data registers are enabled by the port's own valid and ready, so the first
-beat and the first event after idle are captured. The wheel's macros have
-their own gate. Leakage counts in idle power, so RVT is the base Vt. The
+load. Each unit therefore has a coarse clock gate (an ``rtb_clock_gate``
+named ``u_gate``) at the root of its clock, and synthesis adds fine gates
+behind it on every register bank with an enable. In idle the coarse gates
+are closed, so neither the unit's registers nor its branch of the clock
+tree toggle, and only the trunk up to the gates keeps running.
+
+A coarse gate is enabled from a register on the free clock, ``gate_on``,
+which is set one cycle before the unit has work and stays set while it has
+any. The gate must be open in every cycle in which a register of the unit
+would change, and the enable register adds a cycle, so ``gate_on`` is loaded
+from the unit's own activity (valid stages, a state machine away from idle,
+pending bits) and from the activity of every unit that hands it work. In the
+slice the ingress writer, the updater, release and the retransmit scheduler
+report their activity on ``busy``, and the slice combines these into the
+``wake`` input of each unit they feed. For example, release drives ``fr_en``
+one cycle after its ``free_pending`` register, which counts as release
+activity, so the gates of the allocator and of the retransmit scheduler
+(whose cursors follow frees) are open on the edge that takes the free.
+
+An input interface is the exception, because no register knows of a
+transfer before it arrives. Its valid flop runs on the free clock, and its
+data register loads only with the port's own valid and ready, so synthesis
+gives it a fine gate on the free clock and the first beat or event after
+idle is captured. The unit's coarse gate opens in the next cycle, when the
+valid flop shows the transfer.
+
+==========================  ==================================  =========================
+unit                        ``gate_on`` is loaded from          free clock
+==========================  ==================================  =========================
+ingress writer              an accepted beat, its beat, write   input register, beat
+                            and descriptor stages, fewer than   valid, first-beat flag,
+                            two descriptors in hand             ``in_tready``
+scoreboard updater          an event on the pins, its pipeline  event register and its
+                            stages, credit and restart          valid
+                            outputs, any pending or closing
+                            bit (the gate also clocks the
+                            scoreboard and the work table)
+release                     its walk and free stages, updater   none
+                            activity
+retransmit scheduler        its walk, streamer, FIFO, refetch   none
+                            and counter pulses, updater and
+                            release activity
+descriptor allocator        an accepted beat, ingress and       none
+                            release activity, a take
+descriptor table            ingress, release and retransmit     none
+                            activity (the gate also clocks
+                            the two macros)
+payload ring                ingress and retransmit activity,    none
+                            reset (the gate also clocks the
+                            two macros)
+arm queue                   waiting requests, ingress, updater  none
+                            and retransmit activity
+slice registers             a register request, ingress and     request register
+                            retransmit activity
+event dispatcher            an accepted link event, the         input register,
+                            dispatch registers, an expiry       ``ev_ready``, credit
+                            found by the wheel or waiting       output registers
+egress arbiter              a slice beat, any merge stage       input skid buffers
+                            holding a beat
+timer wheel                 a tick, the reset sweep, the sweep  tick counter, restart
+                            pipeline, the expiry register       requests, restart bits
+top registers               a request, a slice read, the        request registers
+                            response, an expiry
+ring node, reset control    no gate                             all
+==========================  ==================================  =========================
+
+The wheel's restart bits have a reset that overrides their enable, which
+synthesis does not gate, so the bank has its own gate and is clocked only in
+a cycle with a reset, a restart or a sweep clear. The wheel's macros keep
+their gate, enabled by the registered access. The dispatcher's gate opens
+for an expiry from the wheel's decide stage (``exp_soon``), one cycle before
+the expiry register loads, because the expiry register alone would be one
+cycle late. Every slice counts as idle in the bench's idle window, and the
+top keeps about 110 flops clocking there (the tick counter, the reset
+controller, the ring node and the input valid flops).
+
+The enable register drives a gate near the clock root, so its path has
+roughly the period less the insertion delay of its own clock, about 0.75 ns
+at the 330 ps budgeted inside a slice. The wide terms (the OR of 64 pending
+bits, for example) sit in front of the enable register, not between it and
+the gate.
+
+The table compares synthesis of the gated design with the design that had
+fine gates only. The idle/full figures count the edges seen by the clock
+pins of flops and clock gates in the workload's idle window over those in
+its full-load window (4,600 cycles each), from a zero-delay simulation of
+the synthesised netlists of the top and the four slices with the bench.
+They leave out the clock tree buffers, leakage and logic, so they guide the
+design but are no estimate of power, which comes from the layout.
+
+==========================  ================  ================
+figure                      fine gates only   coarse gates
+==========================  ================  ================
+slice cells                 41,459            41,513
+slice flops                 11,087            11,079
+slice clock gates           289               307
+top cells                   13,763            13,797
+top flops                   4,523             4,527
+top clock gates             36                45
+idle/full edges, block      89.5%             2.0%
+idle/full edges, a slice    91.3%             1.0%
+==========================  ================  ================
+
+Leakage counts in idle power, so RVT is the base Vt. The
 clock tree's buffers and gates are SLVT, which brings a slice's insertion
 delay within its 330 ps budget (about 500 ps in RVT), and no other cell is
 LVT or SLVT (SLVT at most 28% of cells).
