@@ -440,7 +440,11 @@ The enable register drives a gate near the clock root, so its path has
 roughly the period less the insertion delay of its own clock, about 0.75 ns
 at the 330 ps budgeted inside a slice. The wide terms (the OR of 64 pending
 bits, for example) sit in front of the enable register, not between it and
-the gate.
+the gate. The idle saving in the tree holds only while each coarse gate
+stays at the root of its unit's branch, so the clock tree step must not
+clone coarse gates out to groups of sinks the way it does for fine gates.
+The slice's scoreboard, descriptor and ring macros are now clocked through
+their units' gates.
 
 The table compares synthesis of the gated design with the design that had
 fine gates only. The idle/full figures count the edges seen by the clock
