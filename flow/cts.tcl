@@ -49,9 +49,41 @@ proc split_groups {items size} {
     [split_groups [lrange $items $half end] $size]]
 }
 
+# A unit's coarse gate (u_gate) stays whole at the root of the unit's
+# branch: cloned out to groups of sinks, it would leave the tree up to every
+# group running in idle. It moves to the centre of its sinks instead, and
+# the tree builder makes the branch below it.
+proc is_coarse_gate {inst} {
+  return [string match *u_gate.u_icg [$inst getName]]
+}
+set coarse_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || ![is_coarse_gate $gate]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs]} {
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  }
+  lappend coarse_gates $gate
+  puts [format "Coarse gate %s: %d sinks" [$gate getName] [llength $xs]]
+}
+if {[llength $coarse_gates] == 0} {
+  error "no coarse clock gates (u_gate) found"
+}
+
 set clones 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [is_coarse_gate $gate]} {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -103,15 +135,39 @@ repair_design
 detailed_placement
 
 # SRAM clock pins are kept out of the tree builder, which would put them on a
-# tree of their own that is not balanced with the flops
+# tree of their own that is not balanced with the flops. The macros hang on
+# their units' coarse gates; each pin remembers the gate (or the clock port)
+# whose branch it belongs to.
+proc source_net {source} {
+  global clock_net
+  if {$source eq "port"} {
+    return $clock_net
+  }
+  return [[$source findITerm GCLK] getNet]
+}
+# A branch with only a few registers (the descriptor table's and the ring's
+# gates clock their two macros and one flop) keeps its macros on the tree:
+# with no leaf buffer to feed them, the macros' clock came 240 ps after the
+# registers'. The builder then balances that branch as a whole.
 set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+foreach source [concat port $coarse_gates] {
+  set macros {}
+  set registers 0
+  foreach iterm [[source_net $source] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros [list $iterm $source]
+    } elseif {[$iterm isInputSignal]} {
+      incr registers
+    }
+  }
+  if {$registers >= $gate_group} {
+    set macro_clock_pins [concat $macro_clock_pins $macros]
+  } elseif {[llength $macros]} {
+    puts "Macros of [[source_net $source] getName] stay on the tree ($registers other sinks)"
   }
 }
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
+foreach pin $macro_clock_pins {
+  [lindex $pin 0] disconnect
 }
 puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 
@@ -122,7 +178,12 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Leaf buffers of the ungated register tree, for the macro clock pins
+# Leaf buffers of each branch that drives registers directly (no fine gate
+# between), by the branch's source: the clock port or a coarse gate
+set source_of [dict create [$clock_net getName] port]
+foreach gate $coarse_gates {
+  dict set source_of [[source_net $gate] getName] $gate
+}
 set leaf_buffers {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -135,18 +196,18 @@ foreach inst [$block getInsts] {
   }
   dict set seen [$net getName] 1
 
-  # Buffers only, up to the clock port
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
+  # Buffers only, up to the branch's source
   set upstream $net
-  while {$upstream ne $clock_net} {
+  while {![dict exists $source_of [$upstream getName]]} {
     set source NULL
     foreach iterm [$upstream getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -158,36 +219,46 @@ foreach inst [$block getInsts] {
     }
     set upstream [[$source findITerm A] getNet]
   }
-  if {$upstream eq $clock_net} {
+  if {[dict exists $source_of [$upstream getName]]} {
     set box [$driver getBBox]
     lappend leaf_buffers [list $driver \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [dict get $source_of [$upstream getName]]]
   }
 }
 
 # A macro clock pin loads 25 fF, so a strong buffer stands beside the pin,
-# fed from the same net as the nearest leaf buffer. A copy of the leaf
+# fed from the same net as the nearest leaf buffer of its own branch (the
+# port's or its unit's coarse gate's). A copy of the leaf
 # buffer in the leaf's place clocked the macros up to 95 ps after the
 # registers.
 set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set macro_clock_offset [ord::microns_to_dbu 2.0]
 set index 0
-foreach iterm $macro_clock_pins {
+foreach pin $macro_clock_pins {
+  lassign $pin iterm source
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance inf
   foreach leaf $leaf_buffers {
-    lassign $leaf driver x y
+    lassign $leaf driver x y leaf_source
+    if {$leaf_source ne $source} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $driver
       set best_distance $distance
     }
   }
+  # A branch with no leaf buffer feeds the pin's buffer from its source
   if {$best eq ""} {
-    error "no ungated register leaf for [[$iterm getInst] getName]"
+    set feed [source_net $source]
+    set best_distance 0
+  } else {
+    set feed [[$best findITerm A] getNet]
   }
   set buffer [odb::dbInst_create $block $macro_clock_master "macro_clock_buffer$index"]
   set macro_box [[$iterm getInst] getBBox]
@@ -198,13 +269,14 @@ foreach iterm $macro_clock_pins {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block "macro_clock$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   puts [format "Macro clock %s/%s on %s, fed beside %s, %.1f um away" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$best getName] \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] \
+    [expr {$best eq "" ? [$feed getName] : [$best getName]}] \
     [ord::dbu_to_microns $best_distance]]
   incr index
 }
@@ -240,6 +312,10 @@ sta::redirect_file_end
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# Setup repair put a BUFx3 ahead of the scan enable's BUFx24, which left up
+# to 515 ps of slew at the clock gates' SE pins
+repair_design
 
 # Legal placement, new cells on the supplies
 detailed_placement

@@ -18,8 +18,6 @@ if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
 detailed_route \
   -output_drc $out_dir/5_route_drc.rpt \
   -output_maze $out_dir/5_route_maze.log \
-  -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-  -top_routing_layer [lindex [split $routing_layers -] 1] \
   -verbose 1 {*}$drt_args
 
 # ASAP7's technology LEF has no antenna rules, so this must be clean
