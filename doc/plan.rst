@@ -325,6 +325,27 @@ and reaches the slices through M6 to M7 vias. The static IR-drop limit of 3%
 is shared as 1% inside a slice and 2% at the top, and the top's check is fed
 at points on M9 at a 50 um bump pitch.
 
+Outlines
+~~~~~~~~
+
+The outlines were set from the first synthesis of the complete RTL and are
+fixed from RTL freeze on. Later syntheses change the utilization, not the
+outlines.
+
+==================  ======================  ===================================  ===========
+outline             size (um)               area at the first synthesis (um2)    start
+==================  ======================  ===================================  ===========
+slice core          133.596 x 158.49        6,311.35 cells + 4,915.68 macros     53.0%
+slice block         135.756 x 160.65        core plus a 1.08 um margin            
+top die             287.928 x 371.52        slices, bands, channels, spine        
+top spine           16.416 x 331.452        2,176.53 cells + 702.24 macros       52.9%
+==================  ======================  ===================================  ===========
+
+The slice core is 2,474 sites by 587 rows and keeps the plan's aspect ratio
+of 118 to 140. The spine runs from band to band, two slices and the channel
+high, and its width is the first whole number of sites at or above 53%
+at which the east slices' M5 pins land on track.
+
 Timing budgets
 --------------
 
