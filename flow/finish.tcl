@@ -6,10 +6,13 @@ load_design $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 
-# Fill, largest first, then supplies for the new cells
+# Fill, largest first, then supplies for the new cells. The clock tree's
+# SLVT cells need fill of their own implant beside them.
 set fillers {}
-foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${master}_ASAP7_75t_R
+foreach vt {R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement -verbose
@@ -31,30 +34,23 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out_dir/6_final.v
 
-# Extraction with the platform's rules, or its wire RC if that fails. ASAP7
-# has one rule set, so the same parasitics are read for each corner.
+# Extraction with the platform's rules. ASAP7 has one rule set, so the same
+# parasitics are read for each corner.
 set spef $out_dir/6_final.spef
 file delete -force $spef
 define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
-  puts "Extraction failed: $message"
-} else {
-  write_spef $spef
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $spef
+if {![file exists $spef]} {
+  error "extraction wrote no SPEF"
 }
-if {[file exists $spef]} {
-  set parasitics "extracted with $kit_dir/rcx_patterns.rules"
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-} else {
-  set parasitics "estimated from placement with $kit_dir/setRC.tcl, since extraction gave no SPEF"
-  set_wire_parasitics
-  estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 
 set reports $out_dir/6_final_timing.rpt
 sta::redirect_file_begin $reports
-puts "Parasitics $parasitics"
+puts "Parasitics extracted with $kit_dir/rcx_patterns.rules"
 foreach corner {slow fast} {
   puts "Corner $corner"
   report_clock_latency -scenes $corner -digits 1
