@@ -114,7 +114,11 @@ foreach group $pin_groups {
   set end [expr {$core_margin + $end}]
   set_io_pin_constraint -pin_names $names -region $edge:$start-$end
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Four tracks between pins. Left free, the placer packed 335 of the 341
+# die-side pins into 34 um of the north edge, next to the ingress logic,
+# and global routing overflowed M5 in the gcells along it.
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # One tie cell for each constant load, beside it
 foreach {cell port} [concat $kit_tie_low $kit_tie_high] {

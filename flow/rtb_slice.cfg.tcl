@@ -51,6 +51,7 @@ set pin_groups [list \
 ]
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
+set pin_spacing_tracks 4
 
 # Routing
 set routing_layers M2-M6

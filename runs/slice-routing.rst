@@ -97,3 +97,31 @@ The cause is still open. The next step is one first pass run to its end
 (about two hours on eight threads), so that its violation report can be
 read by type, layer and place before anything else is changed.
 
+
+Die-side pins packed into 34 um
+-------------------------------
+
+Run slice-6 (coarse unit gates) routed globally with 148 of overflow, 108
+of it on M5, all in the gcells along the north edge between x = 58 and
+92 um. The edge's pins explain it:
+
+.. code-block:: text
+
+   north-edge pins by x (um)    50-60   60-70   70-80   80-90   90+
+   slice-6, tree stage             22     105     104     104     6
+
+The pin placer was free to put the 341 die-side pins (``in_*``,
+``rf_*``) anywhere along the 133.6 um edge and packed 335 of them into
+34 um beside the ingress logic, every other M5 track. The ingress inputs
+also carry hold buffer chains (up to six ``BUFx2`` a bit) in the rows
+just inside that stretch. With that overflow left, the incremental global
+route after the repair ran for over 50 minutes in FastRoute's maze stage
+and was stopped. The same packing was in every earlier slice run, so it is
+a likely cause of the detailed-routing stall too, since the router's
+first pass reaches the north edge's workers in its later batches.
+
+The fix spaces the pins at least four tracks apart (``place_pins
+-min_distance 4 -min_distance_in_tracks``), which spreads the die-side
+pins over about 65 um, and the incremental route now stops after 30
+rounds with the overflow allowed, as the first one does. Run slice-7 is
+the same RTL with that change.
