@@ -22,6 +22,21 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# SLVT buffers and gates, as in the slice. In RVT the trunk reached the
+# slices' pins at 259 ps against their budget of 220 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_gate ICGx2_ASAP7_75t_SL
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_SL]
+set gate_master [$db findMaster $clock_gate]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG*_R [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock gates moved to $clock_gate: $swapped"
+
 # The slices' clock pins are held off the tree and fed afterwards by a
 # trunk of their own. Left to the tree builder, they sat at its leaf level,
 # 380 ps from the clock pin against a budget of 220 ps.
@@ -34,35 +49,48 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The timer wheel's gate drives both macros, 260 um apart, and an ICGx1
-# left 385 ps of slew there
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
-      puts "Clock gate [$inst getName] drives [[$iterm getInst] getName], now ICGx4"
-      break
-    }
-  }
+# A unit's coarse gate (u_gate) stays whole at the root of the unit's
+# branch, since copies of it would keep the tree up to each copy running in
+# idle. It moves to the centre of its sinks, macros included.
+proc is_coarse_gate {inst} {
+  return [string match *u_gate.u_icg [$inst getName]]
 }
 
-# Clock gates with more than 20 registers are cloned, one copy for each
+proc gate_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [list $iterm] [iterm_centre $iterm]]
+    }
+  }
+  return $sinks
+}
+
+set coarse_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || ![is_coarse_gate $gate]} {
+    continue
+  }
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks]} {
+    $gate setLocation {*}[group_centre $sinks]
+  }
+  lappend coarse_gates $gate
+  puts [format "Coarse gate %s: %d sinks" [$gate getName] [llength $sinks]]
+}
+if {[llength $coarse_gates] == 0} {
+  error "no coarse clock gates (u_gate) found"
+}
+
+# Fine gates with more than 20 registers are cloned, one copy for each
 # group of nearby registers, each copy beside its group
 set gate_group 20
 set clones 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [is_coarse_gate $gate]} {
     continue
   }
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend sinks [concat [list $iterm] [iterm_centre $iterm]]
-    }
-  }
+  set sinks [gate_sinks $gate]
   if {[llength $sinks] <= $gate_group} {
     continue
   }
@@ -97,28 +125,139 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Tree. The timer wheel's macros hang on their own clock gate, which the
-# builder treats as a register.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The timer wheel's macro clock pins are kept out of the tree builder,
+# which would give them a tree of their own, and hang on their gate's
+# branch afterwards. Each pin remembers the gate (or the clock port) it
+# belongs to.
+proc source_net {source} {
+  global clock_net
+  if {$source eq "port"} {
+    return $clock_net
+  }
+  return [[$source findITerm GCLK] getNet]
+}
+set macro_clock_pins {}
+foreach source [concat port $coarse_gates] {
+  foreach iterm [[source_net $source] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_clock_pins [list $iterm $source]
+    }
+  }
+}
+foreach pin $macro_clock_pins {
+  [lindex $pin 0] disconnect
+}
+puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
+
+# Tree. SLVT is free for the tree builder only. Left free for repair too,
+# 213 signal cells went to SLVT buffers.
+unset_dont_use [get_lib_cells $clock_buffers]
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx12_ASAP7_75t_R \
+  -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
   -repair_clock_nets
+set_dont_use [get_lib_cells $clock_buffers]
+
+# Leaf buffers of each branch that drives registers directly, by the
+# branch's source: the clock port or a coarse gate
+set source_of [dict create [$clock_net getName] port]
+foreach gate $coarse_gates {
+  dict set source_of [[source_net $gate] getName] $gate
+}
+set leaf_buffers {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set upstream $net
+  while {![dict exists $source_of [$upstream getName]]} {
+    set source [net_driver $upstream]
+    if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
+      break
+    }
+    set upstream [[$source findITerm A] getNet]
+  }
+  if {[dict exists $source_of [$upstream getName]]} {
+    lappend leaf_buffers [concat [list $driver] [iterm_centre [$driver findITerm Y]] \
+      [list [dict get $source_of [$upstream getName]]]]
+  }
+}
+
+# A macro clock pin loads 25 fF, so a strong buffer stands beside the pin,
+# fed from the same net as the nearest leaf buffer of its own branch, or
+# from the branch's gate when the branch has no registers (the timer
+# wheel's macros are alone on u_wheel's gate)
+set macro_clock_offset [ord::microns_to_dbu 2.0]
+set macro_clock_buffers {}
+set index 0
+foreach pin $macro_clock_pins {
+  lassign $pin iterm source
+  lassign [iterm_centre $iterm] pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaf_buffers {
+    lassign $leaf driver x y leaf_source
+    if {$leaf_source ne $source} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set feed [source_net $source]
+  } else {
+    set feed [[$best findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $trunk_master "macro_clock_buffer$index"]
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $macro_clock_offset - [$trunk_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $macro_clock_offset}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block "macro_clock$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend macro_clock_buffers [list $buffer $source]
+  puts [format "Macro clock %s/%s on %s, fed from %s" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$feed getName]]
+  incr index
+}
+global_connect
+detailed_placement
 
 # Slice trunk: a buffer at the spine's south end beside the clock pin, one
-# at the centre of the four slice clock pins, and one beside each pin
+# at the centre of the four slice clock pins, and one beside each pin. With
+# the four pins on the centre buffer, the pins saw 260 ps of slew.
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
-set trunk_master [$db findMaster BUFx12_ASAP7_75t_R]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set sum_y 0
 foreach iterm $slice_clock_pins {
   incr sum_y [lindex [iterm_centre $iterm] 1]
 }
+set trunk_width [$trunk_master getWidth]
 set trunk_sites [list \
-  [list [expr {min(max($pin_x, $spine_x0), $spine_x1 - [$trunk_master getWidth])}] $spine_y0] \
-  [list [expr {($spine_x0 + $spine_x1) / 2}] [expr {$sum_y / [llength $slice_clock_pins]}]]]
+  [list [expr {min(max($pin_x, $spine_x0), $spine_x1 - $trunk_width)}] $spine_y0] \
+  [list [expr {($spine_x0 + $spine_x1 - $trunk_width) / 2}] [expr {$sum_y / [llength $slice_clock_pins]}]]]
 set net $clock_net
 set index 0
 foreach site $trunk_sites {
@@ -131,12 +270,9 @@ foreach site $trunk_sites {
   [$buffer findITerm Y] connect $net
   incr index
 }
-
-# Each slice pin gets a buffer of its own beside it. With the four pins
-# on the centre buffer, the pins saw 260 ps of slew and 318 ps of arrival.
 foreach iterm $slice_clock_pins {
   lassign [iterm_centre $iterm] x y
-  set x [expr {min(max($x, $spine_x0), $spine_x1 - [$trunk_master getWidth])}]
+  set x [expr {min(max($x, $spine_x0), $spine_x1 - $trunk_width)}]
   set buffer [odb::dbInst_create $block $trunk_master "slice_clock_buffer$index"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -156,92 +292,123 @@ set ::clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
 
-# Balance: each slice's registers see its pin's arrival plus the insertion
-# inside the slice, which the Liberty view gives as max_clock_tree_path
-proc slice_insertion {lib} {
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $text -> value]} {
-    error "$lib gives no max_clock_tree_path for the clock pin"
+# The timer wheel's macros sit one gate and one buffer below the leaf
+# level of the register tree, so they would be clocked that much after the
+# registers. Their gate's clock input is moved up the tree, one level at a
+# time, while that brings the macros nearer the registers' mean arrival.
+proc macro_lateness {} {
+  set mean [lindex [register_arrivals] 0]
+  set worst -inf
+  foreach {macro arrival} [macro_arrivals] {
+    set worst [expr {max($worst, $arrival - $mean)}]
   }
-  return $value
+  return $worst
 }
 
-# Clock arrival at the top's registers on clk (mean, least, most) and at
-# each slice's registers, at the slow corner
-proc register_arrivals {} {
-  set arrivals {}
-  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    if {[get_name [get_property $pin clocks]] eq "clk"} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+foreach gate $coarse_gates {
+  set branch_macros 0
+  foreach entry $macro_clock_buffers {
+    if {[lindex $entry 1] eq $gate} {
+      incr branch_macros
     }
   }
-  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
-}
-
-proc slice_arrivals {lib} {
-  set inside [slice_insertion $lib]
-  set arrivals {}
-  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    lappend arrivals $slice [get_property [get_pins $slice/clk] arrival_max_rise] $inside
+  if {$branch_macros == 0 || [llength [gate_sinks $gate]] != $branch_macros} {
+    continue
   }
-  return $arrivals
-}
-
-proc report_balance {lib} {
-  lassign [register_arrivals] mean least most count
-  puts [format "Slow corner: %d top registers on clk, clock arrival %.1f to %.1f ps, mean %.1f ps" \
-    $count $least $most $mean]
-  foreach {slice pin_arrival inside} [slice_arrivals $lib] {
-    puts [format "  %s: pin %.1f ps + inside %.1f ps = %.1f ps, %+.1f ps from the top's mean" \
-      $slice $pin_arrival $inside [expr {$pin_arrival + $inside}] [expr {$pin_arrival + $inside - $mean}]]
+  set lateness [macro_lateness]
+  set leaf_net [[$gate findITerm CLK] getNet]
+  while {1} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    estimate_parasitics -placement
+    set moved [macro_lateness]
+    if {abs($moved) >= abs($lateness)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "Gate %s moved up to %s: macros %+.1f ps from the registers' mean, were %+.1f ps" \
+      [$gate getName] [$upstream getName] $moved $lateness]
+    set lateness $moved
   }
+
+  # Buffers that the move left without loads
+  set net $leaf_net
+  while {$net ne [[$gate findITerm CLK] getNet] && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  estimate_parasitics -placement
 }
 
 # The slices' registers come later than the top's, since a slice's own
 # insertion is longer than the top's tree below the trunk. The top's tree
-# is delayed by that difference with a chain of buffers at its root,
-# counting 27 ps a stage, which is what a BUFx12 gives in the builder's
-# own delay chains.
-set stage_delay 27.0
-set slice_sum 0.0
-set slices 0
-foreach {slice pin_arrival inside} [slice_arrivals $slice_views/rtb_slice_ss.lib] {
-  set slice_sum [expr {$slice_sum + $pin_arrival + $inside}]
-  incr slices
+# is delayed with a chain of buffers at its root, a stage at a time, while
+# a stage brings the difference nearer its aim and no register goes past
+# the insertion limit. After global routing (clock nets on M4 to M7) the
+# top's registers came 26 ps later than this estimate and the slices' pins
+# 4 ps earlier, so the top's mean is aimed 25 ps ahead of the slices'.
+set insertion_limit 595.0
+set route_allowance 25.0
+set tree_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] ne "slice_clock_buffer0"} {
+    lappend tree_loads $iterm
+  }
 }
-set difference [expr {$slice_sum / $slices - [lindex [register_arrivals] 0]}]
-set stages [expr {max(0, int(round($difference / $stage_delay)))}]
-puts [format "Slices' registers %.1f ps after the top's, %d delay stages at the tree's root" $difference $stages]
-if {$stages > 0} {
-  set tree_loads {}
-  foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] getName] ne "slice_clock_buffer0"} {
-      lappend tree_loads $iterm
-    }
-  }
-  set location [[$block findInst slice_clock_buffer0] getLocation]
-  set net $clock_net
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $trunk_master "tree_delay_buffer$stage"]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "tree_delay$stage"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
+set location [[$block findInst slice_clock_buffer0] getLocation]
+set net $clock_net
+set stages 0
+set difference [expr {[slice_register_mean $slice_views/rtb_slice_ss.lib] - [lindex [register_arrivals] 0]}]
+puts [format "Slices' registers %.1f ps after the top's" $difference]
+while {$difference > $route_allowance} {
+  set buffer [odb::dbInst_create $block $trunk_master "tree_delay_buffer$stages"]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set stage_net [odb::dbNet_create $block "tree_delay$stages"]
+  $stage_net setSigType CLOCK
+  [$buffer findITerm Y] connect $stage_net
   foreach iterm $tree_loads {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $stage_net
   }
-  global_connect
-  detailed_placement
   estimate_parasitics -placement
+  set new_difference [expr {[slice_register_mean $slice_views/rtb_slice_ss.lib] - [lindex [register_arrivals] 0]}]
+  if {abs($new_difference - $route_allowance) >= abs($difference - $route_allowance)
+      || [lindex [register_arrivals] 2] + $route_allowance > $insertion_limit} {
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $stage_net
+    estimate_parasitics -placement
+    break
+  }
+  set net $stage_net
+  set difference $new_difference
+  incr stages
 }
+puts [format "%d delay stages at the tree's root, slices' registers now %.1f ps after the top's" \
+  $stages $difference]
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 set reports $out_dir/4_cts_timing.rpt
 proc report_tree {} {
@@ -283,11 +450,14 @@ report_tree
 report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 -format end
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+report_checks -path_delay max -corner slow -through [get_ports {rf0_valid rf1_valid}] \
+  -fields {slew cap fanout} -digits 1
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_vt_share
 sta::redirect_file_end
 puts [exec cat $reports]

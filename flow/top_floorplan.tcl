@@ -7,6 +7,8 @@ source flow/common.tcl
 
 read_lef $kit_tech_lef
 read_lef [kit_std_lef R]
+# SLVT for the clock tree's buffers and gates
+read_lef [kit_std_lef SL]
 foreach lef $kit_macro_lefs {
   read_lef $lef
 }
@@ -186,9 +188,10 @@ puts [format "Spine %.3f x %.3f um (%d sites), (%.2f + %.2f) / %.2f / %.3f = %.3
 # Slices. Each one's die-side edge faces a band and its spine edge the
 # spine. In a slice mirrored top to bottom the M4 and M6 pins cannot both
 # be on track, because the two layers' track offsets differ by 4 nm in a
-# 16 nm period. The search above leaves each within 4 nm of its track,
-# and a miss up to 8 nm still keeps the track inside the pin (24 nm wide
-# on M4, 32 nm on M6).
+# 16 nm period. The search above puts the M4 pins on track and leaves the
+# M6 pins 8 nm off, which still keeps the track inside the pin (32 nm
+# wide), but the detailed router found no path to three such M6 pins of
+# u_slice2 (DRT-0255).
 foreach {name x y orient} [list \
     u_slice0 0 $north_y R0 \
     u_slice1 $spine_x1 $north_y MY \

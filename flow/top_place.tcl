@@ -112,6 +112,38 @@ buffer_ports -inputs
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# Refetch buses of the north slices. They leave the slice's die-side edge
+# in the north band and run about 370 um south over both slices to their
+# pins on the south edge. Left to repair, the slice's own output drove the
+# whole route (66 fF, 1.1 ns of slew) and rf0_valid missed by 145 ps. Each
+# bit gets a repeater in the band window beside the slice pin, one in the
+# channel window below it and one in the south band window beside its pin.
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
+set planted 0
+foreach slice $slices {
+  if {[[$slice getBBox] yMin] < $channel_y1} {
+    continue
+  }
+  regexp {u_slice(\d+)} [$slice getName] -> number
+  foreach iterm [$slice getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match rf_* $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [$block findBTerm [string map [list rf_ rf${number}_] $pin]]
+    lassign [iterm_centre $iterm] x y
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set sites [list [repeater_site $x $y [$repeater getWidth]] \
+      [repeater_site $x $channel_middle [$repeater getWidth]] \
+      [repeater_site $port_x 0 [$repeater getWidth]]]
+    chain_repeaters $iterm $repeater $sites rf${number}_repeater$planted
+    incr planted
+  }
+}
+puts "Refetch repeaters: $planted nets, three buffers each"
 repair_design
 detailed_placement
 optimize_mirroring

@@ -96,9 +96,27 @@ proc net_driver {net} {
 # Global routing sees M7 as blocked over a block whose obstructions reach
 # M6, so the slices would close it. M8 is given to the router with no
 # capacity, which lets M7 cross the slices while signals stop at M7.
+#
+# The gcell column over each slice along its spine edge gets no M7 either.
+# A route can enter that column only across a gcell edge with no
+# horizontal track at all (the slice blocks M2 to M6), yet the router took
+# that step to borrow the column's M7 when the hub's vertical tracks were
+# full. After the clock tree it left a few such edges over after 30
+# rounds, and layer assignment turned them into 6,000 to 7,000 of M6
+# overflow.
+#
+# Clock nets stay on M4 and above, where the clock tree step estimates
+# them (M5's RC). On M2 to M7 they reached the slices' pins at 226 ps and
+# the top's registers at up to 611 ps, against 174 ps and 569 ps on M4 to M7.
 proc top_global_route_layers {} {
-  set_routing_layers -signal M2-M8 -clock M2-M8
+  set_routing_layers -signal M2-M8 -clock M4-M8
   set_global_routing_layer_adjustment M8 1.0
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set strip [ord::microns_to_dbu 1.2]
+  foreach {x0 x1} [list [expr {$spine_x0 - $strip}] $spine_x0 $spine_x1 [expr {$spine_x1 + $strip}]] {
+    set_global_routing_region_adjustment [lmap value [list $x0 $spine_y0 $x1 $spine_y1] {ord::dbu_to_microns $value}] \
+      -layer M7 -adjustment 1.0
+  }
 }
 
 # Functional constraints as the slice stages read them, with scan_en free.
@@ -110,4 +128,141 @@ proc read_top_constraints {} {
   read_constraints
   set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
   set_false_path -setup -from [get_clocks ring_clk] -to [get_ports scan_out*]
+}
+
+# Share of the standard cells that are SLVT
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# The row site outside the spine nearest a point, for a repeater in a band
+# or channel window: {x y} in database units
+proc repeater_site {x y width} {
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set best {}
+  set best_distance inf
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $spine_x0 && [$box xMin] < $spine_x1 && [$box yMin] >= $spine_y0 && [$box yMax] <= $spine_y1} {
+      continue
+    }
+    set site_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($site_x - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $site_x [$box yMin]]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A chain of buffers between a slice pin and the rest of its net, the
+# first at the first site given. The buffers face the pin's direction.
+proc chain_repeaters {iterm master sites prefix} {
+  set block [ord::get_db_block]
+  set outer [$iterm getNet]
+  $iterm disconnect
+  set net [odb::dbNet_create $block "${prefix}_net0"]
+  $iterm connect $net
+  set output [$iterm isOutputSignal]
+  set index 0
+  foreach site $sites {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    $buffer setLocation {*}$site
+    $buffer setPlacementStatus PLACED
+    incr index
+    if {$index < [llength $sites]} {
+      set next [odb::dbNet_create $block "${prefix}_net$index"]
+    } else {
+      set next $outer
+    }
+    if {$output} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+    } else {
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $next
+    }
+    set net $next
+  }
+}
+
+# Each slice's registers see its pin's arrival plus the insertion inside
+# the slice, which the Liberty view gives as max_clock_tree_path
+proc slice_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $text -> value]} {
+    error "$lib gives no max_clock_tree_path for the clock pin"
+  }
+  return $value
+}
+
+# Clock arrival at the top's registers on clk (mean, least, most) and at
+# each slice's registers, at the slow corner
+proc register_arrivals {} {
+  set arrivals {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[get_name [get_property $pin clocks]] eq "clk"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
+proc slice_arrivals {lib} {
+  set inside [slice_insertion $lib]
+  set arrivals {}
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    lappend arrivals $slice [get_property [get_pins $slice/clk] arrival_max_rise] $inside
+  }
+  return $arrivals
+}
+
+proc slice_register_mean {lib} {
+  set sum 0.0
+  set count 0
+  foreach {slice pin_arrival inside} [slice_arrivals $lib] {
+    set sum [expr {$sum + $pin_arrival + $inside}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc macro_arrivals {} {
+  set arrivals {}
+  foreach cell [get_cells -filter "ref_name == fakeram7_256x32" *] {
+    lappend arrivals [get_full_name $cell] \
+      [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc report_balance {lib} {
+  lassign [register_arrivals] mean least most count
+  puts [format "Slow corner: %d top registers on clk, clock arrival %.1f to %.1f ps, mean %.1f ps" \
+    $count $least $most $mean]
+  foreach {slice pin_arrival inside} [slice_arrivals $lib] {
+    set registers [expr {$pin_arrival + $inside}]
+    puts [format "  %s: pin %.1f ps + inside %.1f ps = %.1f ps, top registers %+.1f to %+.1f ps from it" \
+      $slice $pin_arrival $inside $registers [expr {$least - $registers}] [expr {$most - $registers}]]
+  }
+  foreach {macro arrival} [macro_arrivals] {
+    puts [format "  %s: clock pin %.1f ps, %+.1f ps from the top's mean" $macro $arrival [expr {$arrival - $mean}]]
+  }
 }

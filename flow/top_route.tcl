@@ -21,14 +21,16 @@ file delete -force $congestion
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 
-# Repair with global route parasitics. Cells that move are routed again.
+# Repair with global route parasitics, then a full global route again.
+# An incremental route of the moved cells' nets took detours of up to
+# 400 um through the bands and over the slices (the timer wheel's macro
+# clock came 250 ps late, two egress paths missed by 374 ps).
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 check_placement -verbose
 check_spine
 global_connect
@@ -37,19 +39,30 @@ estimate_parasitics -global_routing
 set reports $out_dir/5_route_timing.rpt
 sta::redirect_file_begin $reports
 puts "After global route"
+report_balance $::env(SLICE_VIEWS)/rtb_slice_ss.lib
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+report_checks -path_delay max -corner slow -through [get_ports {rf0_valid rf1_valid}] \
+  -fields {slew cap fanout} -digits 1
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 sta::redirect_file_end
+write_db $out_dir/5_grt.odb
 
-# Detailed route, with nothing above M7
+# Detailed route, with nothing above M7 (the router takes its layers from
+# set_routing_layers). A trial run may cap the router's passes with
+# DROUTE_END_ITER.
+set_routing_layers -signal $routing_layers -clock M4-M7
+set pass_limit {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set pass_limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $out_dir/5_route_drc.rpt \
   -output_maze $out_dir/5_route_maze.log \
-  -verbose 1
+  -verbose 1 \
+  {*}$pass_limit
 
 # The kit's technology LEF has no antenna rules, so this check passes
 # whatever the wiring. It is run so that the report exists.

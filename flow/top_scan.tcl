@@ -70,7 +70,7 @@ detailed_placement
 check_placement
 
 # Clock domain of each scan flop: its clock net, or the clock net ahead of
-# the clock gate that drives it
+# the clock gates that drive it (a fine gate behind a unit's coarse gate)
 set clock_ports {clk 16 ring_clk 17}
 set domains {}
 foreach {port chain} $clock_ports {
@@ -83,8 +83,9 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set gate [net_driver $net]
-  if {$gate ne "NULL"} {
+  while {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
     set net [[$gate findITerm CLK] getNet]
+    set gate [net_driver $net]
   }
   if {![dict exists $domains $net]} {
     error "[$inst getName] is clocked by [$net getName], which is neither clk nor ring_clk"
