@@ -85,7 +85,7 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "Nets to route again: $changed"
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
 if {$changed > 0} {
   detailed_route \

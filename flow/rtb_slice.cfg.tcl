@@ -49,7 +49,11 @@ set pin_groups [list \
   [list top 0.0 $core_width {in_* rf_*}] \
   [list right 0.0 150.0 {ev_* crd_* rpl_* tmr_* reg_* clk rst_n slice_id* scan_*}] \
 ]
-set pin_layers_horizontal {M4 M6}
+# Spine-edge pins on M4 only. In the slices mirrored top to bottom, M4 and
+# M6 pins cannot both land on the top's tracks (their offsets differ by
+# 4 nm in a 16 nm period), and the top's router found no path to M6 pins
+# 8 nm off track.
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 set pin_spacing_tracks 4
 
