@@ -287,17 +287,31 @@
 
   // 10. Long idle, then one beat and one event; first beat right after the open credit
   task automatic test_idle_wake();
-    int     p;
-    int     q;
-    int     r;
-    longint c0;
-    longint beats0;
-    longint ev0;
+    int        p;
+    int        q;
+    int        r;
+    longint    c0;
+    longint    beats0;
+    longint    ev0;
+    bit [31:0] expiries;
     watchdog_limit = 40000;
     m.exact_walk = 1;
     p = 7;
     q = 2 * 64 + 9;
     r = 64 + 3;
+
+    // No timer fires after the reset. The reset disarms every timer and no
+    // pair stores a packet or gets an ACK here, so nothing restarts one.
+    // RTO is set to 1 inside the first tick, so a timer left armed through
+    // the reset would fire within RTO + 2 ticks and show in EXPIRIES.
+    reg_write(REG_RTO, 1);
+    if (hi_count > TICK_CYCLES - TIMER_SLACK) bench_fail("bench: RTO written after the first tick");
+    while (hi_count < 3 * TICK_CYCLES + 600) @(tick);
+    reg_read(REG_EXPIRIES, expiries);
+    if (expiries != 0)
+      bench_fail($sformatf("EXPIRIES reads %0d after %0d idle cycles since the core reset, with no timer restarted", expiries, hi_count));
+    reg_write(REG_RTO, RTO_RESET);
+
     open_pair(p);
     open_pair(q);
     queue_packet(q, 3, 16);
