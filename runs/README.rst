@@ -160,3 +160,53 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 5,723 at 30% of pass 0
      -
      - fakeram M4 obstruction pulled back 0.2 um: no change
+   * - mutants-3
+     - rtb_top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - gated RTL: 28 of 30 and 20 of 20 caught; one survivor now caught, one power-only (mutant record)
+   * - slice-6
+     - rtb_slice
+     - global route, stopped
+     - +1.6 after the tree
+     -
+     - +7.9
+     - 148
+     -
+     -
+     - coarse unit gates; die-side pins packed into 34 um, incremental route ran over 50 minutes
+   * - slice-7
+     - rtb_slice
+     - detailed route
+     - -8.8 at global route
+     - -18.2
+     - -23.4
+     - 0
+     - 13,615 at 60% of pass 0
+     - 
+     - pins four tracks apart; spine pins on M4 and M6, which the mirrored slices cannot put on track
+   * - slice-8
+     - rtb_slice
+     - detailed route
+     - -10.9 after the tree
+     -
+     - +3.0
+     -
+     -
+     -
+     - spine pins on M4 only
+   * - top-cts-2
+     - rtb_top
+     - global route
+     - -54.9
+     - -1,577
+     - -22.1
+     - 0
+     -
+     - 19,184
+     - SLVT tree, slice pins at 178 ps, top registers 458 to 554 ps; refetch repeaters (+36.4 ps on rf0_valid)
