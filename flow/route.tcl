@@ -2,6 +2,12 @@
 
 source flow/common.tcl
 
+# Detailed routing is most of the run and scales with threads, so it gets
+# more than the other stages: 12, pinned like theirs
+if {![info exists ::env(THREADS)] || $::env(THREADS) eq ""} {
+  set_thread_count 12
+}
+
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
