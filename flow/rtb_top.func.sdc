@@ -17,6 +17,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The kit's cells limit slew to 320 ps, but the ports and the slices' pins
+# have no limit of their own, so repair left nets such as a slice's
+# scan_out to the south edge (50 fF) driven by a single pin with 375 ps
+# of slew. The same limit holds for the whole design.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -358,10 +358,15 @@ foreach gate $coarse_gates {
 # The slices' registers come later than the top's, since a slice's own
 # insertion is longer than the top's tree below the trunk. The top's tree
 # is delayed with a chain of buffers at its root, a stage at a time, while
-# a stage brings the difference nearer its aim and no register goes past
-# the insertion limit. After global routing (clock nets on M4 to M7) the
-# top's registers came 26 ps later than this estimate and the slices' pins
-# 4 ps earlier, so the top's mean is aimed 25 ps ahead of the slices'.
+# a stage brings the difference nearer its aim. After global routing (clock
+# nets on M4 to M7) the top's registers came 26 ps later than this
+# estimate and the slices' pins 4 ps earlier, so the top's mean is aimed
+# 25 ps ahead of the slices'.
+#
+# The insertion limit does not stop the chain. With a slice insertion of
+# 401 ps the slices' registers alone came at 634 ps, and with the top held
+# under the limit they ran 98 ps after the top's, which took 2,954 hold
+# buffers and left 23 refetch repeaters that could not be placed.
 set insertion_limit 595.0
 set route_allowance 25.0
 set tree_loads {}
@@ -389,8 +394,7 @@ while {$difference > $route_allowance} {
   }
   estimate_parasitics -placement
   set new_difference [expr {[slice_register_mean $slice_views/rtb_slice_ss.lib] - [lindex [register_arrivals] 0]}]
-  if {abs($new_difference - $route_allowance) >= abs($difference - $route_allowance)
-      || [lindex [register_arrivals] 2] + $route_allowance > $insertion_limit} {
+  if {abs($new_difference - $route_allowance) >= abs($difference - $route_allowance)} {
     foreach iterm $tree_loads {
       $iterm disconnect
       $iterm connect $net
@@ -406,6 +410,11 @@ while {$difference > $route_allowance} {
 }
 puts [format "%d delay stages at the tree's root, slices' registers now %.1f ps after the top's" \
   $stages $difference]
+set latest [expr {max([lindex [register_arrivals] 2], [slice_register_mean $slice_views/rtb_slice_ss.lib])}]
+if {$latest > $insertion_limit} {
+  puts [format "Warning: registers clocked at up to %.1f ps, past the insertion limit of %.1f ps" \
+    $latest $insertion_limit]
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -430,9 +439,11 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 sta::redirect_file_end
 
-# Repair at both corners, with the slice's hold margin
+# Repair at both corners, with the slice's hold margin. Buffer removal is
+# off because the setup repair took out the planted repeaters of
+# in1_tvalid and in3_tvalid, which left 409 ps of slew at the slice pin.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
 detailed_placement
@@ -456,6 +467,7 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_vt_share

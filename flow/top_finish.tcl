@@ -11,10 +11,13 @@ load_design $::env(INPUT)
 set ::clock_tree_built 1
 read_top_constraints
 
-# Fill, largest first, then supplies for the new cells
+# Fill, largest first, then supplies for the new cells. The clock tree's
+# SLVT cells need fill of their own implant beside them.
 set fillers {}
-foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${master}_ASAP7_75t_R
+foreach vt {R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement -verbose
@@ -42,6 +45,9 @@ file delete -force $spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $spef
+if {![file exists $spef]} {
+  error "extraction wrote no SPEF"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -64,10 +70,8 @@ foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1 -digits 1 -format end
   report_checks -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1 -digits 1 -format end
 }
-report_tns -max -digits 1
-report_tns -min -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_corner_slack
+report_balance $slice_views/rtb_slice_ss.lib
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 sta::redirect_file_end

@@ -144,6 +144,31 @@ foreach slice $slices {
   }
 }
 puts "Refetch repeaters: $planted nets, three buffers each"
+
+# Ingress lanes of the east slices. Their pins lie 150 to 290 um along the
+# band from the west edge, and repair left the port buffer driving the
+# whole wire (41 fF, 336 ps of slew at the buffer), so in1_tvalid missed
+# by 55 ps after global routing. Each bit gets a repeater in the band
+# window across the spine, halfway along.
+set ingress_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set spine_middle [expr {($spine_x0 + $spine_x1 - [$ingress_repeater getWidth]) / 2}]
+set planted 0
+foreach slice $slices {
+  if {[[$slice getBBox] xMin] < $spine_x1} {
+    continue
+  }
+  regexp {u_slice(\d+)} [$slice getName] -> number
+  foreach iterm [$slice getITerms] {
+    if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set y [lindex [iterm_centre $iterm] 1]
+    chain_repeaters $iterm $ingress_repeater \
+      [list [repeater_site $spine_middle $y [$ingress_repeater getWidth]]] in${number}_repeater$planted
+    incr planted
+  }
+}
+puts "Ingress repeaters: $planted nets, one buffer each"
 repair_design
 detailed_placement
 optimize_mirroring

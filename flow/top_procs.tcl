@@ -266,3 +266,17 @@ proc report_balance {lib} {
     puts [format "  %s: clock pin %.1f ps, %+.1f ps from the top's mean" $macro $arrival [expr {$arrival - $mean}]]
   }
 }
+
+# Setup and hold, worst and total negative slack, at each corner
+proc report_corner_slack {} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach check {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]
+    }
+    puts [format "Corner %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+      $corner {*}$figures]
+  }
+}

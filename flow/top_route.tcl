@@ -22,47 +22,86 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 
 # Repair with global route parasitics, then a full global route again.
+# Planted repeaters stay, as at the clock tree stage.
 # An incremental route of the moved cells' nets took detours of up to
 # 400 um through the bands and over the slices (the timer wheel's macro
 # clock came 250 ps late, two egress paths missed by 374 ps).
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+
+set reports $out_dir/5_route_timing.rpt
+proc report_route_timing {title} {
+  puts $title
+  report_balance $::env(SLICE_VIEWS)/rtb_slice_ss.lib
+  report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+  report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+  report_corner_slack
+}
+estimate_parasitics -global_routing
+sta::redirect_file_begin $reports
+report_route_timing "After the second global route"
+sta::redirect_file_end
+
+# Repair again on the second route's parasitics. The first repair ran on
+# the first route's wires, and the second route left hold at -22 ps. Cells
+# that the repair leaves as they were stay put, so only new and resized
+# cells are legalised and only their nets are routed again.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+puts "Cells held in place for the incremental route: [llength $fixed] of [dict size $masters]"
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_iterations 30 -congestion_report_file $congestion \
+  -allow_congestion -verbose
 check_placement -verbose
 check_spine
 global_connect
 
 estimate_parasitics -global_routing
-set reports $out_dir/5_route_timing.rpt
-sta::redirect_file_begin $reports
-puts "After global route"
-report_balance $::env(SLICE_VIEWS)/rtb_slice_ss.lib
-report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+sta::redirect_file_append $reports
+report_route_timing "After the repair on the second route"
 report_checks -path_delay max -corner slow -through [get_ports {rf0_valid rf1_valid}] \
   -fields {slew cap fanout} -digits 1
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -to [get_pins u_slice*/in_tvalid] \
+  -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
 write_db $out_dir/5_grt.odb
 
 # Detailed route, with nothing above M7 (the router takes its layers from
-# set_routing_layers). A trial run may cap the router's passes with
-# DROUTE_END_ITER.
+# set_routing_layers). A violation report every few passes, so that a run
+# stopped early still leaves one. DROUTE_END_ITER caps the passes for a
+# trial run only.
 set_routing_layers -signal $routing_layers -clock M4-M7
-set pass_limit {}
+set drt_args [list -drc_report_iter_step 4]
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
-  set pass_limit [list -droute_end_iter $::env(DROUTE_END_ITER)]
+  lappend drt_args -droute_end_iter $::env(DROUTE_END_ITER)
 }
 detailed_route \
   -output_drc $out_dir/5_route_drc.rpt \
   -output_maze $out_dir/5_route_maze.log \
-  -verbose 1 \
-  {*}$pass_limit
+  -verbose 1 {*}$drt_args
 
 # The kit's technology LEF has no antenna rules, so this check passes
 # whatever the wiring. It is run so that the report exists.
