@@ -363,9 +363,13 @@ budgets follow from the top's:
 
 * Die-side pins (``in_*``, ``rf_*``): the top budget is 445 ps outside the
   block, and the buffered route from the top pin to the slice pin takes up
-  to 55 ps (about 60 um of M4 and M6 with two buffers), so the slice is
-  given 500 ps outside its pins, leaving it 611 ps for its own input or
-  output path.
+  to 205 ps, so the slice is given 650 ps outside its pins, leaving it
+  461 ps for its own input or output path. The route is long because the
+  ingress pins of the east slices sit at the west end of the band, up to
+  280 um from the slice pins, and the north slices' refetch buses cross
+  their slice on M7 to the south edge. The first estimate of 55 ps (60 um
+  with two buffers) held only for the west slices, and the top's east
+  ingress missed by 123 ps at global route against it (run top-1).
 * Spine pins (``ev_*``, ``crd_*``, ``rpl_*``, ``tmr_*``, ``reg_*``): a
   flop-to-flop path through the top has 1,111 ps less 35 ps of uncertainty.
   The slice's own part (clock-to-output and output buffer, or input buffer

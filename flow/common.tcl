@@ -68,3 +68,13 @@ proc keep_out_cells {} {
     }
   }
 }
+
+# Legal placement with a site of space on the right of every cell. Packed
+# rows left 5 um bins at 95 to 102% cell area after the tree and its repairs
+# (slice-9), and the detailed router's first pass ended on a single worker
+# for over half an hour. The padding comes off again for the placement check.
+proc legalize {} {
+  set_placement_padding -global -right 1
+  detailed_placement
+  set_placement_padding -global -right 0
+}

@@ -132,7 +132,7 @@ puts "Cloned clock gates: $clones"
 global_connect
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 
 # SRAM clock pins are kept out of the tree builder, which would put them on a
 # tree of their own that is not balanced with the flops. The macros hang on
@@ -281,7 +281,7 @@ foreach pin $macro_clock_pins {
   incr index
 }
 global_connect
-detailed_placement
+legalize
 
 # Constraints again, now with propagated clocks and port budgets that count
 # from the tree's mean arrival
@@ -318,7 +318,7 @@ repair_timing -hold -hold_margin 10
 repair_design
 
 # Legal placement, new cells on the supplies
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

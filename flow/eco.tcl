@@ -62,7 +62,7 @@ repair_timing -hold -hold_margin 10
 foreach inst $fixed {
   $inst setPlacementStatus LOCKED
 }
-detailed_placement
+legalize
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }

@@ -26,7 +26,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $congestion
 check_placement -verbose

@@ -10,7 +10,7 @@ keep_out_cells
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # Global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   global_connect
@@ -24,7 +24,7 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Legal placement, new cells on the supplies
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -31,8 +31,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Budgets follow from the top's.
-# Die-side pins (in_*, rf_*) get the top's 445 ps plus up to 55 ps for the
-# top's buffered route from its pin to the slice pin, 500 ps in all.
+# Die-side pins (in_*, rf_*) get the top's 445 ps plus up to 205 ps for the
+# top's buffered route from its pin to the slice pin, 650 ps in all. The
+# east slices' ingress runs up to 280 um along the band from the west pins,
+# and the north slices' refetch crosses the slice, so 55 ps was too little.
 # Spine pins are flop to flop through the top. Of 1111 - 35 = 1076 ps, the
 # slice's own part (clock-to-output and output buffer, or input buffer and
 # setup) takes about 150 ps on each side, and the top's side gets 450 ps,
@@ -42,9 +44,9 @@ set outside [at_mean_arrival clk]
 # Ingress and refetch, die side
 set die_inputs [get_ports {in_tvalid in_tdata* in_tkeep* in_tlast in_tuser* rf_ready}]
 set die_outputs [get_ports {in_tready rf_valid rf_data*}]
-set_input_delay {*}$outside -max 500 $die_inputs
+set_input_delay {*}$outside -max 650 $die_inputs
 set_input_delay {*}$outside -min 0 $die_inputs
-set_output_delay {*}$outside -max 500 $die_outputs
+set_output_delay {*}$outside -max 650 $die_outputs
 set_output_delay {*}$outside -min 0 $die_outputs
 
 # Events, credits, replay, timers, registers, reset and slice number, spine side

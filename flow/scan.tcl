@@ -100,7 +100,7 @@ puts "Swapped $swapped flops for scan flops"
 global_connect
 
 # Legalise the wider cells
-detailed_placement
+legalize
 check_placement
 
 # Regions of equal count: west and east halves, each cut into south and north
@@ -307,7 +307,7 @@ puts "Scan enable tree: [llength $branches] branch and [llength $leaves] leaf bu
 global_connect
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

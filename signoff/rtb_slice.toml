@@ -27,8 +27,8 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name = ["in_*", "rf_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["scan_*"]
