@@ -15,20 +15,29 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# A unit's coarse gate (u_gate) stays whole at the root of the unit's
+# branch: cloned out to groups of sinks, it would leave the tree up to every
+# group running in idle.
+proc is_coarse_gate {inst} {
+  return [string match *u_gate.u_icg [$inst getName]]
+}
+
 # The tree is built of SLVT buffers and clock gates. In RVT the insertion
-# delay at SS was about 500 ps, against the slice's budget of 330 ps.
+# delay at SS was about 500 ps, against the slice's budget of 330 ps. A
+# fine gate drives its registers with no buffer between (see below), so it
+# is an ICGx4, which at 15 fF is 10 ps faster than the ICGx2.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_gate ICGx2_ASAP7_75t_SL
-unset_dont_use [get_lib_cells [concat $clock_buffers $clock_gate]]
-set gate_master [[ord::get_db] findMaster $clock_gate]
+set coarse_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set fine_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells [concat $clock_buffers ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL]]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[string match ICG*_R [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
+    $inst swapMaster [expr {[is_coarse_gate $inst] ? $coarse_gate_master : $fine_gate_master}]
     incr swapped
   }
 }
-puts "Clock gates moved to $clock_gate: $swapped"
+puts "Clock gates moved to SLVT: $swapped"
 
 # Clock gates with many registers are cloned, one copy for each group of up
 # to 20 nearby registers. A gate then drives its group directly, which
@@ -49,13 +58,8 @@ proc split_groups {items size} {
     [split_groups [lrange $items $half end] $size]]
 }
 
-# A unit's coarse gate (u_gate) stays whole at the root of the unit's
-# branch: cloned out to groups of sinks, it would leave the tree up to every
-# group running in idle. It moves to the centre of its sinks instead, and
-# the tree builder makes the branch below it.
-proc is_coarse_gate {inst} {
-  return [string match *u_gate.u_icg [$inst getName]]
-}
+# A coarse gate moves to the centre of its sinks, and the tree builder
+# makes the branch below it.
 set coarse_gates {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || ![is_coarse_gate $gate]} {
@@ -171,11 +175,30 @@ foreach pin $macro_clock_pins {
 }
 puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 
-# Tree
+# Fine gates drive their groups directly. Left to the tree builder, each
+# group of up to 20 registers got a tree of two BUFx12 levels below its
+# gate, 60 ps from gate to register where the gate alone takes about 35.
+# The builder balances the other branches to the latest register, so every
+# branch carried those two levels as padding. The nets go to the CTS module
+# directly, because set_cts_config -skip_nets fails in this OpenROAD build.
+set fine_nets 0
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && ![is_coarse_gate $gate]} {
+    cts::set_skip_clock_nets [[$gate findITerm GCLK] getNet]
+    incr fine_nets
+  }
+}
+puts "Fine gate nets left to their gates: $fine_nets"
+
+# Tree. Clock gates are the builder's macro sinks. Its default clusters
+# of 4 within 168 um put up to 45 um of wire on a leaf buffer and a fourth
+# level in the large units' branches.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
+  -macro_clustering_size 10 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 
 # Leaf buffers of each branch that drives registers directly (no fine gate
