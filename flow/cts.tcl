@@ -41,21 +41,25 @@ puts "Clock gates moved to SLVT: $swapped"
 
 # Clock gates with many registers are cloned, one copy for each group of up
 # to 20 nearby registers. A gate then drives its group directly, which
-# narrows the spread of clock arrival at the registers.
+# narrows the spread of clock arrival at the registers. The registers of one
+# enable are often scattered, so a group is also split while its width plus
+# height exceeds 60 um: a gate took up to 80 ps to reach a group 144 um
+# across, against 30 to 55 ps for the others.
 set gate_group 20
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+set gate_span [ord::microns_to_dbu 60.0]
+proc split_groups {items size span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ([llength $items] == 1 || $span_x + $span_y <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set items [lsort -integer -index $axis $items]
   set half [expr {[llength $items] / 2}]
-  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size] \
-    [split_groups [lrange $items $half end] $size]]
+  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $items $half end] $size $span]]
 }
 
 # A coarse gate moves to the centre of its sinks, and the tree builder
@@ -99,11 +103,12 @@ foreach gate [$block getInsts] {
         [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] <= $gate_group} {
+  set groups [split_groups $sinks $gate_group $gate_span]
+  if {[llength $groups] == 1} {
     continue
   }
   set copy 0
-  foreach group [split_groups $sinks $gate_group] {
+  foreach group $groups {
     set xs [lmap item $group {lindex $item 1}]
     set ys [lmap item $group {lindex $item 2}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
@@ -192,13 +197,17 @@ puts "Fine gate nets left to their gates: $fine_nets"
 
 # Tree. Clock gates are the builder's macro sinks. Its default clusters
 # of 4 within 168 um put up to 45 um of wire on a leaf buffer and a fourth
-# level in the large units' branches.
+# level in the large units' branches. Within 30 um, scattered gates were
+# left in clusters of one, driven straight from the branch buffers and
+# 45 ps ahead of the rest. A leaf buffer drives up to 8 gates (18 fF of
+# clock pins), so it is a BUFx12.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
-  -macro_clustering_size 10 \
-  -macro_clustering_max_diameter 30 \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 35 \
   -repair_clock_nets
 
 # Leaf buffers of each branch that drives registers directly (no fine gate
