@@ -321,6 +321,105 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Balance. The builder balances a coarse gate's branch as a whole, by the
+# mean arrival at its registers, so inside a unit the fine gates that it
+# clustered alone ran up to 45 ps ahead and those on far clusters 40 ps
+# behind. Each buffer or gate of the tree gets BUFx12s ahead of its input,
+# one for each 21 ps by which the latest sink below it precedes the latest
+# sink of the slice, less those already ahead of its parent. Dummy loads
+# (cells with no output net) are passed over.
+set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set balance_step 21.0
+set sink_arrival [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        dict set sink_arrival $name [get_property [get_pins $name] arrival_max_rise]
+      }
+    }
+  } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+    set name [$inst getName]/CLK
+    dict set sink_arrival $name [get_property [get_pins $name] arrival_max_rise]
+  }
+}
+set slice_latest [tcl::mathfunc::max {*}[dict values $sink_arrival]]
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {($master eq "" || [string match BUF* $master] || [string match ICG* $master])
+        && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc latest_below {net} {
+  global sink_arrival latest_of
+  set latest -1.0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $sink_arrival $name]} {
+      set latest [expr {max($latest, [dict get $sink_arrival $name])}]
+    }
+  }
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set below [latest_below [[$inst getFirstOutput] getNet]]
+    dict set latest_of [$inst getName] $below
+    set latest [expr {max($latest, $below)}]
+  }
+  return $latest
+}
+proc balance_below {net ahead} {
+  global block balance_master balance_step slice_latest latest_of balance_buffers
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set latest [dict get $latest_of [$inst getName]]
+    set count 0
+    if {$latest > 0} {
+      set count [expr {max(0, int(($slice_latest - $latest) / $balance_step) - $ahead)}]
+    }
+    if {$count > 0} {
+      set feed [$iterm getNet]
+      $iterm disconnect
+      lassign [$inst getLocation] x y
+      for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $balance_master "clock_balance_buffer$balance_buffers"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block "clock_balance$balance_buffers"]
+        $feed setSigType CLOCK
+        [$buffer findITerm Y] connect $feed
+        incr balance_buffers
+      }
+      $iterm connect $feed
+    }
+    balance_below [[$inst getFirstOutput] getNet] [expr {$ahead + $count}]
+  }
+}
+set latest_of [dict create]
+set balance_buffers 0
+latest_below $clock_net
+balance_below $clock_net 0
+puts [format "Balance: %d buffers against a latest sink at %.1f ps" \
+  $balance_buffers $slice_latest]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 set reports $out_dir/4_cts_timing.rpt
 proc report_tree {} {
   foreach corner {slow fast} {
