@@ -184,16 +184,15 @@ puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 # group of up to 20 registers got a tree of two BUFx12 levels below its
 # gate, 60 ps from gate to register where the gate alone takes about 35.
 # The builder balances the other branches to the latest register, so every
-# branch carried those two levels as padding. The nets go to the CTS module
-# directly, because set_cts_config -skip_nets fails in this OpenROAD build.
-set fine_nets 0
+# branch carried those two levels as padding.
+set fine_nets {}
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]] && ![is_coarse_gate $gate]} {
-    cts::set_skip_clock_nets [[$gate findITerm GCLK] getNet]
-    incr fine_nets
+    lappend fine_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
-puts "Fine gate nets left to their gates: $fine_nets"
+set_cts_config -skip_nets $fine_nets
+puts "Fine gate nets left to their gates: [llength $fine_nets]"
 
 # Tree. Clock gates are the builder's macro sinks. Its default clusters
 # of 4 within 168 um put up to 45 um of wire on a leaf buffer and a fourth
