@@ -356,7 +356,7 @@ proc tree_loads {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set output [$inst getFirstOutput]
-    if {($master eq "" || [string match BUF* $master] || [string match ICG* $master])
+    if {([string match BUF* $master] || [string match ICG* $master])
         && $output ne "NULL" && [$output getNet] ne "NULL"
         && [[$iterm getMTerm] getName] in {A CLK}} {
       lappend loads $iterm
