@@ -137,6 +137,10 @@ timing columns are from ``4_cts_timing.rpt`` after repair.
      - +6.6
      - 12,954
 
+Run cts-trial-9 repeated trial 6 with the committed script, which hands
+the fine nets to ``set_cts_config -skip_nets``, and gave the same arrivals,
+hold buffers, slack and area.
+
 Registers behind a fine gate now pass 6 to 9 buffers instead of 8 to 11,
 and the ungated ones 13 instead of 18. The tree holds 53 delay buffers and
 278 balance buffers, where trial 1 had 140 delay buffers and 2,049 buffers
