@@ -15,47 +15,55 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
+# A unit's coarse gate (u_gate) stays whole at the root of the unit's
+# branch: cloned out to groups of sinks, it would leave the tree up to every
+# group running in idle.
+proc is_coarse_gate {inst} {
+  return [string match *u_gate.u_icg [$inst getName]]
+}
+
 # The tree is built of SLVT buffers and clock gates. In RVT the insertion
-# delay at SS was about 500 ps, against the slice's budget of 330 ps.
+# delay at SS was about 500 ps, against the slice's budget of 330 ps. A
+# fine gate drives its registers with no buffer between (see below), so it
+# is an ICGx4, which at 15 fF is 10 ps faster than the ICGx2.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_gate ICGx2_ASAP7_75t_SL
-unset_dont_use [get_lib_cells [concat $clock_buffers $clock_gate]]
-set gate_master [[ord::get_db] findMaster $clock_gate]
+set coarse_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set fine_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells [concat $clock_buffers ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL]]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[string match ICG*_R [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
+    $inst swapMaster [expr {[is_coarse_gate $inst] ? $coarse_gate_master : $fine_gate_master}]
     incr swapped
   }
 }
-puts "Clock gates moved to $clock_gate: $swapped"
+puts "Clock gates moved to SLVT: $swapped"
 
 # Clock gates with many registers are cloned, one copy for each group of up
 # to 20 nearby registers. A gate then drives its group directly, which
-# narrows the spread of clock arrival at the registers.
+# narrows the spread of clock arrival at the registers. The registers of one
+# enable are often scattered, so a group is also split while its width plus
+# height exceeds 60 um: a gate took up to 80 ps to reach a group 144 um
+# across, against 30 to 55 ps for the others.
 set gate_group 20
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+set gate_span [ord::microns_to_dbu 60.0]
+proc split_groups {items size span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ([llength $items] == 1 || $span_x + $span_y <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set items [lsort -integer -index $axis $items]
   set half [expr {[llength $items] / 2}]
-  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size] \
-    [split_groups [lrange $items $half end] $size]]
+  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $items $half end] $size $span]]
 }
 
-# A unit's coarse gate (u_gate) stays whole at the root of the unit's
-# branch: cloned out to groups of sinks, it would leave the tree up to every
-# group running in idle. It moves to the centre of its sinks instead, and
-# the tree builder makes the branch below it.
-proc is_coarse_gate {inst} {
-  return [string match *u_gate.u_icg [$inst getName]]
-}
+# A coarse gate moves to the centre of its sinks, and the tree builder
+# makes the branch below it.
 set coarse_gates {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || ![is_coarse_gate $gate]} {
@@ -95,11 +103,12 @@ foreach gate [$block getInsts] {
         [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] <= $gate_group} {
+  set groups [split_groups $sinks $gate_group $gate_span]
+  if {[llength $groups] == 1} {
     continue
   }
   set copy 0
-  foreach group [split_groups $sinks $gate_group] {
+  foreach group $groups {
     set xs [lmap item $group {lindex $item 1}]
     set ys [lmap item $group {lindex $item 2}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
@@ -171,11 +180,33 @@ foreach pin $macro_clock_pins {
 }
 puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 
-# Tree
+# Fine gates drive their groups directly. Left to the tree builder, each
+# group of up to 20 registers got a tree of two BUFx12 levels below its
+# gate, 60 ps from gate to register where the gate alone takes about 35.
+# The builder balances the other branches to the latest register, so every
+# branch carried those two levels as padding.
+set fine_nets {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && ![is_coarse_gate $gate]} {
+    lappend fine_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+set_cts_config -skip_nets $fine_nets
+puts "Fine gate nets left to their gates: [llength $fine_nets]"
+
+# Tree. Clock gates are the builder's macro sinks. Its default clusters
+# of 4 within 168 um put up to 45 um of wire on a leaf buffer and a fourth
+# level in the large units' branches. Within 30 um, scattered gates were
+# left in clusters of one, driven straight from the branch buffers and
+# 45 ps ahead of the rest. A leaf buffer drives up to 8 gates (18 fF of
+# clock pins), so it is a BUFx12.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 35 \
   -repair_clock_nets
 
 # Leaf buffers of each branch that drives registers directly (no fine gate
@@ -287,6 +318,105 @@ legalize
 # from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# Balance. The builder balances a coarse gate's branch as a whole, by the
+# mean arrival at its registers, so inside a unit the fine gates that it
+# clustered alone ran up to 45 ps ahead and those on far clusters 40 ps
+# behind. Each buffer or gate of the tree gets BUFx12s ahead of its input,
+# one for each 21 ps by which the latest sink below it precedes the latest
+# sink of the slice, less those already ahead of its parent. Dummy loads
+# (cells with no output net) are passed over.
+set balance_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set balance_step 21.0
+set sink_arrival [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        dict set sink_arrival $name [get_property [get_pins $name] arrival_max_rise]
+      }
+    }
+  } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+    set name [$inst getName]/CLK
+    dict set sink_arrival $name [get_property [get_pins $name] arrival_max_rise]
+  }
+}
+set slice_latest [tcl::mathfunc::max {*}[dict values $sink_arrival]]
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {([string match BUF* $master] || [string match ICG* $master])
+        && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc latest_below {net} {
+  global sink_arrival latest_of
+  set latest -1.0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $sink_arrival $name]} {
+      set latest [expr {max($latest, [dict get $sink_arrival $name])}]
+    }
+  }
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set below [latest_below [[$inst getFirstOutput] getNet]]
+    dict set latest_of [$inst getName] $below
+    set latest [expr {max($latest, $below)}]
+  }
+  return $latest
+}
+proc balance_below {net ahead} {
+  global block balance_master balance_step slice_latest latest_of balance_buffers
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set latest [dict get $latest_of [$inst getName]]
+    set count 0
+    if {$latest > 0} {
+      set count [expr {max(0, int(($slice_latest - $latest) / $balance_step) - $ahead)}]
+    }
+    if {$count > 0} {
+      set feed [$iterm getNet]
+      $iterm disconnect
+      lassign [$inst getLocation] x y
+      for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $balance_master "clock_balance_buffer$balance_buffers"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block "clock_balance$balance_buffers"]
+        $feed setSigType CLOCK
+        [$buffer findITerm Y] connect $feed
+        incr balance_buffers
+      }
+      $iterm connect $feed
+    }
+    balance_below [[$inst getFirstOutput] getNet] [expr {$ahead + $count}]
+  }
+}
+set latest_of [dict create]
+set balance_buffers 0
+latest_below $clock_net
+balance_below $clock_net 0
+puts [format "Balance: %d buffers against a latest sink at %.1f ps" \
+  $balance_buffers $slice_latest]
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 set reports $out_dir/4_cts_timing.rpt
