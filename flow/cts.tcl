@@ -416,7 +416,7 @@ balance_below $clock_net 0
 puts [format "Balance: %d buffers against a latest sink at %.1f ps" \
   $balance_buffers $slice_latest]
 global_connect
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 set reports $out_dir/4_cts_timing.rpt
