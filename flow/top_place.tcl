@@ -170,7 +170,7 @@ foreach slice $slices {
 }
 puts "Ingress repeaters: $planted nets, one buffer each"
 repair_design
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect
