@@ -280,3 +280,16 @@ proc report_corner_slack {} {
       $corner {*}$figures]
   }
 }
+
+# Legal placement with the slice's padding where it fits. The hub is too
+# full for it once the hold buffers are in (DPL-0036 on 1,235 of them in
+# top-2), so a failed pass is run again without padding.
+proc legalize_spine {} {
+  set_placement_padding -global -right 1
+  if {[catch {detailed_placement} message]} {
+    puts "Legalisation with padding failed ($message), again without"
+    set_placement_padding -global -right 0
+    detailed_placement
+  }
+  set_placement_padding -global -right 0
+}
