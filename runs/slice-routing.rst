@@ -125,3 +125,48 @@ The fix spaces the pins at least four tracks apart (``place_pins
 pins over about 65 um, and the incremental route now stops after 30
 rounds with the overflow allowed, as the first one does. Run slice-7 is
 the same RTL with that change.
+
+
+A first pass to its end (slice-9)
+---------------------------------
+
+Run slice-9 is the frozen RTL with the spaced pins and the spine pins on M4
+only. It placed at -4.1 ps, the tree and its repair left -10.9 ps of setup
+and +3.0 ps of hold at 63% utilization, and global routing had no overflow
+(M2 44.2%, M3 53.4%, M4 25.6%). After the repair on its parasitics the
+slice stood at -50.8 ps (TNS -3,356 ps) and -6.1 ps of hold.
+
+The router's first pass ran to its end this time, in 73 minutes on 12
+threads. Ninety percent of the workers were done after 44 minutes, and the
+last 29 minutes ran on a single thread, one worker alone. The pass left
+29,332 violations, nearly all on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29332.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    516      0    186      0
+   EOL                  0    881      0    426      0    214      0     27
+   Metal Spacing      409   2346      0   3537      0    700      0    118
+   Recheck             25   3058      0   2087      0    546      0     91
+   Short                0   2714    136   2076     50    598     10     58
+   eolKeepOut           0   5421      0   1590      0   1240      0    143
+
+The second pass reached 20% after 26 minutes with nothing fixed, so the
+run was stopped. Cell area in 5 um bins of the global-route database shows
+where the router was stuck. Fifteen bins hold 91 to 102% of their area in
+cells, with 310 to 460 signal pins each, in the ring-bank channel
+(x = 55 to 70 um, y = 10 to 15 um), around the updater (x = 80 to 100 um,
+y = 85 to 125 um) and along the spine edge (x = 130 to 135 um). Placement
+spread the synthesised cells to 0.50, but the scan flops, the tree, the
+hold buffers and the repairs were then legalised into the gaps beside
+their drivers, and in those bins the rows are closed end to end, so the
+M1 pins of neighbouring cells leave no room for M2 access.
+
+Run slice-10 makes three changes. Every legalisation keeps one site of
+padding to the right of each cell and takes it off again for the placement
+check (the check with the padding in place had failed beside five macros
+in slice-4). Global placement is routability-driven as well as
+timing-driven. The tree is the shallower one of the slice clock tree
+depth record. It also gives the die-side pins their 650 ps budget (see
+the plan's Timing budgets).

@@ -72,3 +72,49 @@ unresolved 2D edge at the west slice edge (6,078 of M6 overflow).
 
 Not run yet: detailed routing, fill, extraction, GDS and sign-off of the
 top.
+
+
+Run top-1: the top on into detailed routing
+-------------------------------------------
+
+Run top-1 took the top from synthesis into detailed routing on views of
+slice-9's tree-stage database (slice clock pin to registers 401 ps), with
+the 320 ps slew limit on the whole design, a repeater halfway along each
+east ingress lane, and a second repair on the second global route's
+parasitics.
+
+.. code-block:: text
+
+   stage                    setup WNS   setup TNS    hold WNS (fast)
+   tree, after repair       -102.4      -9,216       +8.3
+   second global route      -130.1      -5,797       -18.6
+   repair on that route     -122.9      -106,651     +0.4
+
+Global routing had no overflow (M7 16.2%, M2 30.0%). Two kinds of path
+miss. The east slices' ingress valid (``in1_tvalid``, ``in3_tvalid``)
+arrives at the slice pin 230 ps after its top pin, across up to 280 um of
+the north band, where the plan allowed 55 ps:
+
+.. code-block:: text
+
+   in1_tvalid (in)                        1027.2 v   445 ps budget at the port
+   in1_repeater210_0/Y (BUFx12f)          1246.7 v   three buffers, 107 ps slew
+   u_slice1/in_tvalid (rtb_slice)         1254.2 v
+   library setup time (slice view)        -102.3
+   slack                                  -122.9
+
+Inside the slice that input drives the enables of the ingress unit's fine
+clock gates through a ``NAND2x1`` with 173 ps of slew. The slice meets its
+500 ps budget with 75 ps to spare, so its repair never touched the path.
+The plan's die-side budget therefore moves to 650 ps for the slice (see
+the slice routing record, run slice-10). The other misses (TNS -106,651)
+are ``scan_en`` to the clock gates' ``SE`` pins, which the flow times at
+the functional period because it leaves ``scan_en`` free. Sign-off holds
+``scan_en`` at 0 in the functional mode and times shift at 10 ns, so
+these paths miss only in the flow's own view.
+
+Detailed routing ran on three threads beside the slice's. Its first pass
+stood at 11,554 violations when 30% done, after 38 minutes, and the run
+was stopped. The spine's 5 um bins held 88 to 98% of their area in cells,
+the same packing as in the slice, so the top's legalisations now keep the
+same padding (run top-2).
