@@ -87,9 +87,14 @@ foreach net [$block getNets] {
 puts "Nets to route again: $changed"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
+# Ten passes at most. The ECO touches a few hundred nets, and the router
+# otherwise goes on to its 64th pass over violations that it left the first
+# time (shorts to the supply's via stacks beside the register files' pins
+# in slice-10).
 if {$changed > 0} {
   detailed_route \
     -output_drc $out_dir/5_eco_drc.rpt \
+    -droute_end_iter 10 \
     -verbose 1
 }
 
