@@ -15,6 +15,55 @@ set_wire_parasitics
 keep_out_cells
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
+# Supply stacks beside macro pins. An M5 stripe can fall a few tens of nm
+# from a macro's pin edge, and the M3 and M4 pads of its M2 to M5 stacks
+# then block the M4 tracks into the pins: slice-10 ended its detailed
+# routing with 72 shorts to VDD along one register file's edge. Those
+# stacks are taken out, and the rails keep the stacks on their other stripes.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 0.3]
+set windows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]] \
+      [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+  }
+}
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne "M3"} {
+        continue
+      }
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
+          odb::dbSBox_destroy $shape
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "Supply stack shapes taken out beside macro pin edges: $removed"
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 # A violation report every few passes, so that a run stopped early still
 # leaves one to read. DRT_END_ITER limits the passes for a trial run only.
 set drt_args [list -drc_report_iter_step 4]
