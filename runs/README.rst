@@ -210,3 +210,33 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      -
      - 19,184
      - SLVT tree, slice pins at 178 ps, top registers 458 to 554 ps; refetch repeaters (+36.4 ps on rf0_valid)
+   * - slice-9
+     - rtb_slice
+     - detailed route, second pass
+     - -50.8 at global route
+     - -3,356
+     - -6.1
+     - 0
+     - 29,332 after pass 0 (73 min)
+     - 
+     - same RTL as slice-8; pass 0 ended on one worker in bins packed to 102%; stopped in pass 1
+   * - cts-trial-1 to 9
+     - rtb_slice
+     - clock tree
+     - -0.3 (trial 6)
+     - -0.3
+     - +6.7
+     -
+     -
+     -
+     - fine gates drive their registers, gate clusters of 8 within 35 um, balance step: 311 to 361 ps, spread 50 ps
+   * - top-1
+     - rtb_top
+     - detailed route, pass 0
+     - -122.9 at global route
+     - -106,651
+     - +0.4
+     - 0
+     - 11,554 at 30% of pass 0
+     - 20,097
+     - east ingress 230 ps from pin to slice; spine bins at 88 to 98%; stopped

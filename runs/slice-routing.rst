@@ -170,3 +170,28 @@ in slice-4). Global placement is routability-driven as well as
 timing-driven. The tree is the shallower one of the slice clock tree
 depth record. It also gives the die-side pins their 650 ps budget (see
 the plan's Timing budgets).
+
+Run slice-10 placed at +4.7 ps, the tree and its repair left -8.5 ps
+(TNS -145 ps) and +7.5 ps of hold at 61% utilization, and global routing
+again had no overflow, now with -30.5 ps (TNS -721 ps) and -5.8 ps of
+hold after its repair. The busiest 5 um bin fell from 102% to 92%, and
+only one bin stood above 90% against twelve. Detailed routing converged
+where slice-9 had stalled:
+
+.. code-block:: text
+
+   pass            0       1      2     3     4    ...   22    36
+   violations   18,394  2,749  1,791   250   218   ...   80    72
+   minutes        20.4    22.5   14.5   7.7   0.9        1-3 a pass
+
+Every violation left after pass 22 was a short or spacing error to VDD
+in one column at x = 82.5 um, from y = 0 to 60 um, along the pin edge of
+the scoreboard register files ``g_rf[0]`` and ``g_rf[1]``. A VDD stripe on
+M5 runs 42 nm from that edge (82.512 to 82.632 um against the macro at
+82.674 um), and the M3 and M4 pads of its M2 to M5 stacks, one every
+0.54 um, lie across the M4 tracks into the macro's pins. The router cannot
+move them, so the run was stopped in pass 37. The route stage now takes
+out the supply stacks within 0.3 um outside either side edge of a macro
+(the pins are on one of them, by orientation) before routing (416 shapes,
+104 stacks), and checks that both supplies are still in one piece. The same global-route database was routed again with that
+step (slice-10b).
