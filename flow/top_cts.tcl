@@ -123,7 +123,7 @@ puts "Cloned clock gates: $clones"
 global_connect
 estimate_parasitics -placement
 repair_design
-legalize_spine
+detailed_placement
 
 # The timer wheel's macro clock pins are kept out of the tree builder,
 # which would give them a tree of their own, and hang on their gate's
@@ -242,7 +242,7 @@ foreach pin $macro_clock_pins {
   incr index
 }
 global_connect
-legalize_spine
+detailed_placement
 
 # Slice trunk: a buffer at the spine's south end beside the clock pin, one
 # at the centre of the four slice clock pins, and one beside each pin. With
@@ -285,7 +285,7 @@ foreach iterm $slice_clock_pins {
 }
 puts "Slice clock pins on a trunk of $index buffers"
 global_connect
-legalize_spine
+detailed_placement
 
 # Constraints again, with propagated clocks
 set ::clock_tree_built 1
@@ -416,7 +416,7 @@ if {$latest > $insertion_limit} {
     $latest $insertion_limit]
 }
 global_connect
-legalize_spine
+detailed_placement
 estimate_parasitics -placement
 
 set reports $out_dir/4_cts_timing.rpt
@@ -446,7 +446,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
-legalize_spine
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_spine

@@ -170,7 +170,7 @@ foreach slice $slices {
 }
 puts "Ingress repeaters: $planted nets, one buffer each"
 repair_design
-legalize_spine
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

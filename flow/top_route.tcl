@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
-legalize_spine
+detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 
 set reports $out_dir/5_route_timing.rpt
@@ -69,7 +69,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Cells held in place for the incremental route: [llength $fixed] of [dict size $masters]"
-legalize_spine
+detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }

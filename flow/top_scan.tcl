@@ -66,7 +66,7 @@ foreach inst $flops {
 }
 puts "Swapped [llength $flops] flops for scan flops"
 global_connect
-legalize_spine
+detailed_placement
 check_placement
 
 # Clock domain of each scan flop: its clock net, or the clock net ahead of
@@ -227,7 +227,7 @@ puts "Scan enable tree: [llength $branches] branch and [llength $leaves] leaf bu
 global_connect
 estimate_parasitics -placement
 repair_design
-legalize_spine
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_spine
