@@ -240,3 +240,23 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 11,554 at 30% of pass 0
      - 20,097
      - east ingress 230 ps from pin to slice; spine bins at 88 to 98%; stopped
+   * - slice-10
+     - rtb_slice
+     - detailed route, pass 37
+     - -30.5 at global route
+     - -721
+     - -5.8
+     - 0
+     - 72 (all VDD stacks at one register file's pin edge)
+     - 
+     - routability-driven placement, padding, shallower tree, 650 ps die-side budget; stopped
+   * - top-2
+     - rtb_top
+     - second global route
+     - -153.2
+     - -11,954
+     - -74.1
+     - 6
+     -
+     - 20,298
+     - padding in the spine; hub full, clock detoured, DPL-0036 in the hold repair

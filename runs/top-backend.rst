@@ -118,3 +118,30 @@ stood at 11,554 violations when 30% done, after 38 minutes, and the run
 was stopped. The spine's 5 um bins held 88 to 98% of their area in cells,
 the same packing as in the slice, so the top's legalisations now keep the
 same padding (run top-2).
+
+
+Run top-2: padding in the spine
+-------------------------------
+
+Run top-2 used views of slice-10's tree-stage database (its die-side
+inputs timed at 650 ps), and legalised the spine with the slice's site of
+padding. The ingress paths now pass: ``in1_tvalid`` reaches the slice pin
+with +25.4 ps after the tree, since the slice's setup at that pin fell from
+102.3 to 10.8 ps. The padding itself did not work at the top. The hub could
+not take the tree's 1,235 hold buffers (DPL-0036) until the fallback
+legalisation was let reach 400 rows along the spine, and the second
+global route then overflowed and detoured the slices' clock:
+
+.. code-block:: text
+
+   stage                  slice clock pin   setup WNS (SS)   hold WNS (FF)   overflow
+   tree, after repair     197 ps            -113.0           +4.4
+   second global route    303 ps            -153.2           -74.1           6
+
+The hold repair on that route stopped when eight resized refetch
+repeaters no longer fitted their channel window (DPL-0036 inside
+``repair_timing``), so top-2 ended without a global-route database. The
+top's legalisation is back to top-1's, without padding, and the worst
+setup path is now the north slices' refetch bus (``rf1_valid``, -153 ps at
+the second global route), whose three repeaters drive 31 to 35 fF of M7
+each across the slices.
