@@ -195,3 +195,16 @@ out the supply stacks within 0.3 um outside either side edge of a macro
 (the pins are on one of them, by orientation) before routing (416 shapes,
 104 stacks), and checks that both supplies are still in one piece. The same global-route database was routed again with that
 step (slice-10b).
+
+Run slice-10b routed clean. The first passes went as before, the
+violations at the register files' edge did not come back, and pass 6
+ended with none, in 65 minutes on 12 threads (22 GB at peak):
+
+.. code-block:: text
+
+   pass            0       1      2     3     4     5     6
+   violations   18,276  2,618  1,595    35     8     8     0
+   minutes        17.5    20.0   12.9   6.8   1.1   0.7   3.3
+
+   [INFO ANT-0002] Found 0 net violations.
+   Detailed route DRC violations: 0
