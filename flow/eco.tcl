@@ -6,6 +6,7 @@ source flow/common.tcl
 load_design $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
+set_wire_parasitics
 keep_out_cells
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set block [ord::get_db_block]
