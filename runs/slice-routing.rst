@@ -208,3 +208,17 @@ ended with none, in 65 minutes on 12 threads (22 GB at peak):
 
    [INFO ANT-0002] Found 0 net violations.
    Detailed route DRC violations: 0
+
+The timing ECO on that routed database did not work. On extracted
+parasitics before it, the slice stood at -21.9 ps of setup (TNS -336 ps)
+and -11.4 ps of hold. Its repair added 215 hold buffers and 16 repair
+buffers and resized five cells, and 464 nets were to be routed again. The
+router, however, took the guides of all 549,417 nets and assigned tracks
+for the whole design, and its first pass counted 1,377,186 violations at
+60%, against the wires already in place. It was stopped (the first try of
+the stage had also stopped at once, with RSZ-0089, since no wire RC was
+set for the new buffers). The routed database was therefore finished
+without the ECO, by ``flow/finish.tcl`` on ``5_route.odb``, and its timing
+misses stand in the pending list. The hint for this router is to destroy
+every wire and route again from the kept guides, which here costs the
+65 minutes of a full detailed route.
