@@ -260,3 +260,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      -
      - 20,298
      - padding in the spine; hub full, clock detoured, DPL-0036 in the hold repair
+   * - slice-10b
+     - rtb_slice
+     - GDS and a whole sign-off run (no ECO)
+     - -9.3 at sign-off (5 endpoints)
+     - -17.6
+     - -11.4 (4 endpoints)
+     - 0
+     - 0
+     - 50,976
+     - supply stacks beside macro edges taken out; skew 74.8 ps, insertion 411 ps at SS; the ECO's routing failed
