@@ -63,3 +63,39 @@ Sign-off's slack is close to the flow's own figures on the same
 extraction (-21.9 ps of setup in the flow, whose constraints leave
 ``scan_en`` free, and -11.4 ps of hold). The ECO that would have closed the
 last nine endpoints and the slew misses is the stage that failed.
+
+Later in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - what it found
+   * - bench, coverage, exceptions, constrained, sdc
+     - pass
+     -
+   * - routing
+     - open
+     - 7 shorts of VSS to the M2 obstructions of the descriptor and ring
+       SRAMs, where the M2 rails end against the macros
+   * - clocks
+     - open
+     - clock slew at TT up to 84.0 ps (limit 60) on 296 of 11,079 clock
+       pins, behind fine gates that drive up to 20 registers with no buffer
+   * - ir
+     - open
+     - static drop 1.35% on VDD and 1.18% on VSS (limit 1%), worst at the
+       scoreboard register file ``g_rf[1]``
+
+.. code-block:: text
+
+   fail shorts: 7 shorts: VSS to the obstruction of u_desc.u_sram_hi.u_macro on M2 at 9.444 30.244 um, ...
+   fail slew/func/TT: 84.026 ps (at most 60), u_updater.u_work_table.edge_table[21][2]$_DFF_P_/CLK; 296 of 11079 pins over
+   fail drop/VDD: 1.3493 % (at most 1), 9.44 mV at u_updater.u_scoreboard.g_rf[1].u_rf.u_macro (86.854, 46.32)
+
+The clock slew is a cost of the shallower tree, whose fine gates lost
+the two buffer levels below them; smaller groups or a stronger gate
+would bring it back. The drop is worst where the supply stacks beside
+the register files were taken out before routing, so the next grid keeps
+its stripes clear of the macros' pin edges instead.
