@@ -99,3 +99,25 @@ the two buffer levels below them; smaller groups or a stronger gate
 would bring it back. The drop is worst where the supply stacks beside
 the register files were taken out before routing, so the next grid keeps
 its stripes clear of the macros' pin edges instead.
+
+The run ended ``SIGNOFF FAIL rtb_slice`` after 66 minutes. Besides the
+checks above, drc passed on the 48 of 238 windows that the deck ran (the
+19,358 markers of 14 rules that stock blocks break too are not judged),
+gatesim passed its items, and ``runs/signoff.csv`` was written with the
+run's 18 figures (53.6 mW at full load, 7,918.6 um2 of cells, 431,400 um of
+wire). The one further miss is the slice's own mutant draw, with 23 of 30
+mutants caught (76.7% against a bar of 85%):
+
+.. code-block:: text
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   survivor 7: rtl/rtb_arm_queue.sv:29 ... stuck at 1, in the logic of u_arm.pick_any
+   survivor 11: rtl/rtb_slice.sv:161: wake_retransmit stuck at 1
+   survivor 15: rtl/rtb_clock_gate.sv:9: u_alloc.u_gate.test_enable stuck at 1
+
+The top's draws, which CI runs, are caught at 28 of 30 and 20 of 20; the
+slice's bench is the same testbench seen through one slice, and its
+survivors still need tests. SIGNOFF FAIL counts the checks whose pending
+rows had gone stale, which are removed now, so the next run of the same
+database would end OPEN on structure, routing, ir, slack, clocks,
+electrical and mutants.
