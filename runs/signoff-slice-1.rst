@@ -117,7 +117,7 @@ mutants caught (76.7% against a bar of 85%):
 
 The top's draws, which CI runs, are caught at 28 of 30 and 20 of 20; the
 slice's bench is the same testbench seen through one slice, and its
-survivors still need tests. SIGNOFF FAIL counts the checks whose pending
-rows had gone stale, which are removed now, so the next run of the same
-database would end OPEN on structure, routing, ir, slack, clocks,
-electrical and mutants.
+survivors still need tests. SIGNOFF FAIL also counts the checks whose pending
+rows had gone stale. Those rows are removed, and the rows left for the
+slice are structure, routing, ir, slack, clocks, electrical and mutants.
+The run has not been repeated with the new list.
