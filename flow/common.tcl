@@ -46,12 +46,17 @@ proc load_design {input} {
   link_design $level
 }
 
-# Functional constraints with scan_en left free, so that scan paths are
-# timed and repaired in the same session
+# Functional constraints with scan_en left free, so that the shift paths
+# get hold repair. Sign-off holds scan_en constant in both of its modes
+# (0 in the functional SDC, 1 in the shift SDC), so it times no path that
+# starts at that port; the flow's setup check from it at the functional
+# period is no sign-off path, and repair spent itself on it at the top
+# (top-1: clock gates' SE pins, TNS -106,651 ps). Its hold stays timed.
 proc read_constraints {} {
   global sdc_func
   read_sdc $sdc_func
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc set_wire_parasitics {} {

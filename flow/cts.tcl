@@ -44,9 +44,11 @@ puts "Clock gates moved to SLVT: $swapped"
 # narrows the spread of clock arrival at the registers. The registers of one
 # enable are often scattered, so a group is also split while its width plus
 # height exceeds 60 um: a gate took up to 80 ps to reach a group 144 um
-# across, against 30 to 55 ps for the others.
-set gate_group 20
-set gate_span [ord::microns_to_dbu 60.0]
+# across, against 30 to 55 ps for the others. With groups of 20 within
+# 60 um, sign-off read up to 84 ps of clock slew at TT behind the gates
+# (limit 60) in slice-10b, so groups are now 12 within 40 um.
+set gate_group 12
+set gate_span [ord::microns_to_dbu 40.0]
 proc split_groups {items size span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -169,7 +171,7 @@ foreach source [concat port $coarse_gates] {
       incr registers
     }
   }
-  if {$registers >= $gate_group} {
+  if {$registers >= 20} {
     set macro_clock_pins [concat $macro_clock_pins $macros]
   } elseif {[llength $macros]} {
     puts "Macros of [[source_net $source] getName] stay on the tree ($registers other sinks)"
@@ -181,7 +183,7 @@ foreach pin $macro_clock_pins {
 puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 
 # Fine gates drive their groups directly. Left to the tree builder, each
-# group of up to 20 registers got a tree of two BUFx12 levels below its
+# group of up to 20 registers (slice-9) got a tree of two BUFx12 levels below its
 # gate, 60 ps from gate to register where the gate alone takes about 35.
 # The builder balances the other branches to the latest register, so every
 # branch carried those two levels as padding.

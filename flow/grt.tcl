@@ -22,9 +22,12 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -allo
 
 # Repair with global route parasitics. Cells that move are routed again.
 estimate_parasitics -global_routing
+# Margins for what extraction adds after detailed routing: slice-10b left
+# setup at -9.3 ps and hold at -11.4 ps on extracted parasitics from a
+# repair to 0 and 10 ps here.
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_iterations 30 -allow_congestion \

@@ -16,7 +16,7 @@ SLICE_LIBS := $(SLICE_VIEWS)/rtb_slice_ss.lib $(SLICE_VIEWS)/rtb_slice_ff.lib
 SLICE_VIEW_CORNERS := ss ff tt
 ABSTRACT := flow/abstract.tcl $(KIT)
 
-.PHONY: slice-abstract top-floorplan top-pdn top-place top-scan top-cts top-route top-finish top-gds
+.PHONY: slice-abstract top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-finish top-gds
 
 # One session a view, each with one corner loaded
 slice-abstract:
@@ -61,9 +61,13 @@ top-cts: top-scan
 	@$(STAMP) $(TOP)/4_cts.odb $(TOP)/3_scan.odb flow/top_cts.tcl $(TOP_BACK) -- \
 	  sh -c '$(TIMED) $(TOP)/4_cts.time env $(TOP_BACK_ENV) INPUT=$(TOP)/3_scan.odb $(OPENROAD) -log $(TOP)/4_cts.log flow/top_cts.tcl && $(call no_unmatched,$(TOP)/4_cts.log)'
 
-top-route: top-cts
-	@$(STAMP) $(TOP)/5_route.odb $(TOP)/4_cts.odb flow/top_route.tcl $(TOP_BACK) -- \
-	  sh -c '$(TIMED) $(TOP)/5_route.time env $(TOP_BACK_ENV) INPUT=$(TOP)/4_cts.odb $(OPENROAD) -log $(TOP)/5_route.log flow/top_route.tcl && $(call no_unmatched,$(TOP)/5_route.log)'
+top-grt: top-cts
+	@$(STAMP) $(TOP)/5_grt.odb $(TOP)/4_cts.odb flow/top_grt.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/5_grt.time env $(TOP_BACK_ENV) INPUT=$(TOP)/4_cts.odb $(OPENROAD) -log $(TOP)/5_grt.log flow/top_grt.tcl && $(call no_unmatched,$(TOP)/5_grt.log)'
+
+top-route: top-grt
+	@$(STAMP) $(TOP)/5_route.odb $(TOP)/5_grt.odb flow/top_route.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/5_route.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_grt.odb $(OPENROAD) -log $(TOP)/5_route.log flow/top_route.tcl && $(call no_unmatched,$(TOP)/5_route.log)'
 
 top-finish: top-route
 	@$(STAMP) $(TOP)/6_final.odb $(TOP)/5_route.odb flow/top_finish.tcl $(TOP_BACK) -- \

@@ -1,0 +1,94 @@
+# Top global routing: global route over the slices on M7, repair on its
+# parasitics, a second global route and a repair on that one
+
+set ::env(LEVEL) rtb_top
+source flow/common.tcl
+source flow/top_procs.tcl
+read_liberty -corner slow $::env(SLICE_VIEWS)/rtb_slice_ss.lib
+read_liberty -corner fast $::env(SLICE_VIEWS)/rtb_slice_ff.lib
+load_design $::env(INPUT)
+set ::clock_tree_built 1
+read_top_constraints
+set_wire_parasitics
+keep_out_cells
+
+# Global route, 30 rounds of rip-up and reroute. An overflowed 2D edge
+# left after the last round comes out of layer assignment as thousands of
+# M6 overflow, which the detailed router must then clear.
+top_global_route_layers
+set congestion $out_dir/5_congestion.rpt
+file delete -force $congestion
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+
+# Repair with global route parasitics, then a full global route again.
+# Planted repeaters stay, as at the clock tree stage.
+# An incremental route of the moved cells' nets took detours of up to
+# 400 um through the bands and over the slices (the timer wheel's macro
+# clock came 250 ps late, two egress paths missed by 374 ps).
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+
+set reports $out_dir/5_grt_timing.rpt
+proc report_route_timing {title} {
+  puts $title
+  report_balance $::env(SLICE_VIEWS)/rtb_slice_ss.lib
+  report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+  report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end
+  report_corner_slack
+}
+estimate_parasitics -global_routing
+sta::redirect_file_begin $reports
+report_route_timing "After the second global route"
+sta::redirect_file_end
+
+# Repair again on the second route's parasitics. The first repair ran on
+# the first route's wires, and the second route left hold at -22 ps. Cells
+# that the repair leaves as they were stay put, so only new and resized
+# cells are legalised and only their nets are routed again.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+puts "Cells held in place for the incremental route: [llength $fixed] of [dict size $masters]"
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_iterations 30 -congestion_report_file $congestion \
+  -allow_congestion -verbose
+check_placement -verbose
+check_spine
+global_connect
+
+estimate_parasitics -global_routing
+sta::redirect_file_append $reports
+report_route_timing "After the repair on the second route"
+report_checks -path_delay max -corner slow -through [get_ports {rf0_valid rf1_valid}] \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner slow -to [get_pins u_slice*/in_tvalid] \
+  -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+write_db $out_dir/5_grt.odb
+
+set reports_file [open $reports a]
+puts $reports_file "Global route database written: 5_grt.odb"
+close $reports_file
