@@ -70,6 +70,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains are stitched by location in the layout"
 
+[[allow]]
+what = "unread_input"
+names = ["in_tuser[6]", "in_tuser[7]"]
+reason = "the port gives the slice, so tuser bits 7:6 (the pair number's slice bits) are not read, as the interface specification says (Ingress)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "every slice register is either cleared by a write of any value (the RC counters) or read-only (FREE, where writes are ignored), as the interface specification says (Registers and Register ring), so the slice keeps no write data"
+
 [power]
 workload = "test=workload"
 from_ns = "full_start_ns"
