@@ -370,6 +370,11 @@ budgets follow from the top's:
   their slice on M7 to the south edge. The first estimate of 55 ps (60 um
   with two buffers) held only for the west slices, and the top's east
   ingress missed by 123 ps at global route against it (run top-1).
+* Refetch outputs (``rf_valid``, ``rf_data``): no repeater can stand over
+  a slice, so the north slices' refetch route to the south pins takes
+  about 357 ps through the three windows on its way (run top-3, after the
+  tree). The slice is given 800 ps outside these pins, leaving 276 ps from
+  its clock edge to the pin, enough for an output flop near the north edge.
 * Spine pins (``ev_*``, ``crd_*``, ``rpl_*``, ``tmr_*``, ``reg_*``): a
   flop-to-flop path through the top has 1,111 ps less 35 ps of uncertainty.
   The slice's own part (clock-to-output and output buffer, or input buffer

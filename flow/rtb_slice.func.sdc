@@ -40,14 +40,21 @@ set outside [at_mean_arrival clk]
 # setup) takes about 150 ps on each side, and the top's side gets 450 ps,
 # about 40% of the period, for the hub register and the wire to the pin.
 # Scan pins get 40% of the period, 444 ps.
+# The refetch outputs leave more to the top: its route from a north slice
+# to the south pins took 357 ps through three repeaters (top-3, after the
+# tree), since none can stand over the slices. The slice keeps 276 ps from
+# its clock edge to the pin, enough for a flop near the north edge.
 
 # Ingress and refetch, die side
 set die_inputs [get_ports {in_tvalid in_tdata* in_tkeep* in_tlast in_tuser* rf_ready}]
-set die_outputs [get_ports {in_tready rf_valid rf_data*}]
+set die_outputs [get_ports {in_tready}]
+set refetch_outputs [get_ports {rf_valid rf_data*}]
 set_input_delay {*}$outside -max 650 $die_inputs
 set_input_delay {*}$outside -min 0 $die_inputs
 set_output_delay {*}$outside -max 650 $die_outputs
 set_output_delay {*}$outside -min 0 $die_outputs
+set_output_delay {*}$outside -max 800 $refetch_outputs
+set_output_delay {*}$outside -min 0 $refetch_outputs
 
 # Events, credits, replay, timers, registers, reset and slice number, spine side
 set spine_inputs [get_ports {ev_valid ev_data* rpl_ready reg_valid reg_write reg_addr* reg_wdata* rst_n slice_id*}]

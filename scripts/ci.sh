@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-cores=${CI_SIGNOFF_CORES:-6}
+cores=${CI_SIGNOFF_CORES:-5}
 checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 # One step: its command, log and verdict file
@@ -24,12 +24,18 @@ rm -f build/ci/*.result
 step top_function signoff run signoff/rtb_top.toml -j "$cores" --only "$checks" --out build/signoff/ci_top_function &
 function_job=$!
 
-step xprop scripts/xprop_check.sh
-step slice_flow make ci-flow
-step slice_early signoff run signoff/rtb_slice.toml -j "$cores" --early build/rtb_slice/3_gpl.odb --out build/signoff/ci_slice_early
+# The slice flow, and the top's synthesis with the slice's function checks,
+# in two more lanes
+(
+  step xprop scripts/xprop_check.sh
+  step slice_flow make ci-flow
+  step slice_early signoff run signoff/rtb_slice.toml -j "$cores" --early build/rtb_slice/3_gpl.odb --out build/signoff/ci_slice_early
+) &
+slice_job=$!
 step top_synthesis make top-sdc
 step top_early signoff run signoff/rtb_top.toml -j "$cores" --early build/rtb_top/1_synth.v --out build/signoff/ci_top_early
 step slice_function signoff run signoff/rtb_slice.toml -j "$cores" --only lock,design,bench,coverage --out build/signoff/ci_slice_function
+wait $slice_job
 wait $function_job
 
 passed=0

@@ -23,12 +23,19 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
-# Die-side pins: the top's budget plus its buffered route to the pins
+# Die-side pins: the top's budget plus its buffered route to the pins.
+# The refetch outputs cross a slice at the top, so they leave it more.
 [[timing.port]]
-name = ["in_*", "rf_*"]
+name = ["in_*", "rf_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rf_valid", "rf_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name = ["scan_*"]
