@@ -50,24 +50,39 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "Starting utilization: (%.1f + %.1f) / %.1f um2 = %.1f%%" \
   $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 
-# Macros on the row grid with their M4 pins on track. The pins sit on the
-# M4 track pitch in the macro's own frame, so its origin must be a multiple
-# of that pitch as well as a whole number of rows above the core edge.
+# Macros with their M4 pins on track. The pins sit on the M4 track pitch in
+# the macro's own frame, so its origin must be a multiple of that pitch.
+# Neither edge may lie on a row boundary: a macro whose bottom sat on one
+# took the M2 rail there 9 nm into its M2 obstruction along its whole width
+# (7 VSS shorts at sign-off in slice-10b). Each edge keeps 27 nm from a
+# rail's centre line, its half width and the M2 spacing.
 set m4 [[ord::get_db_tech] findLayer M4]
 set m4_pitch [ord::dbu_to_microns [$m4 getPitchY]]
+set rail_clearance 27
+proc clear_of_rails {edge} {
+  global row_height rail_clearance
+  set row [expr {round(1000 * $row_height)}]
+  set offset [expr {$edge % $row}]
+  expr {$offset >= $rail_clearance && $row - $offset >= $rail_clearance}
+}
 proc snap_row {y height} {
-  global core_margin core_height row_height m4_pitch
-  set rows [expr {round($y / $row_height)}]
-  for {set step 0} {$step < 64} {incr step} {
-    foreach candidate [list [expr {$rows - $step}] [expr {$rows + $step}]] {
-      set bottom [expr {$candidate * $row_height}]
-      set origin [expr {round(1000 * ($core_margin + $bottom))}]
-      if {$bottom >= 0 && $bottom + $height <= $core_height + 0.0005 && $origin % round(1000 * $m4_pitch) == 0} {
+  global core_margin core_height m4_pitch
+  set pitch [expr {round(1000 * $m4_pitch)}]
+  set margin [expr {round(1000 * $core_margin)}]
+  set size [expr {round(1000 * $height)}]
+  set steps [expr {round(1000 * ($core_margin + $y)) / $pitch}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$steps - $step}] [expr {$steps + $step}]] {
+      set origin [expr {$candidate * $pitch}]
+      set bottom [expr {$origin - $margin}]
+      set top [expr {$bottom + $size}]
+      if {$bottom >= 0 && $top <= round(1000 * $core_height) \
+          && [clear_of_rails $bottom] && [clear_of_rails $top]} {
         return [expr {$origin / 1000.0}]
       }
     }
   }
-  error "no row near $y um puts M4 pins on track inside the core"
+  error "no place near $y um puts M4 pins on track inside the core, clear of the rails"
 }
 
 foreach slot $macro_slots {

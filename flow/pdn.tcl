@@ -48,14 +48,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Rails along a macro's edge. A macro's origin sits on a row boundary, so
-# the M2 rail there runs 9 nm into the macro along its whole width, and
-# sign-off found 7 shorts of VSS to SRAMs' M2 obstructions in slice-10b
-# (14 such overlaps in its grid). The M2 rail is cut back to 0.1 um clear
-# of each macro it enters, with the vias from M1 under the cut; the M1
-# rail stays and keeps the row below the macro connected.
+# Rails along a macro's edge. A rail that runs into a macro shorts to its
+# obstructions (sign-off found 7 such VSS shorts on M2 in slice-10b, where
+# 14 rails ran 9 nm into macros), so the floorplan keeps macro edges off
+# the row boundaries and this stage stops on any overlap.
 set block [ord::get_db_block]
-set clear [ord::microns_to_dbu 0.1]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -68,9 +65,6 @@ proc overlaps {a b} {
   lassign $b bx0 by0 bx1 by1
   expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
 }
-proc shape_box {shape} {
-  list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-}
 proc supply_overlaps {block macro_boxes layers} {
   set found {}
   foreach net {VDD VSS} {
@@ -79,9 +73,10 @@ proc supply_overlaps {block macro_boxes layers} {
         if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} {
           continue
         }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         foreach macro $macro_boxes {
-          if {[overlaps [shape_box $shape] $macro]} {
-            lappend found [list $net [shape_box $shape]]
+          if {[overlaps $box $macro]} {
+            lappend found [list $net [[$shape getTechLayer] getName] $box]
           }
         }
       }
@@ -89,68 +84,9 @@ proc supply_overlaps {block macro_boxes layers} {
   }
   return $found
 }
-set trimmed 0
-set vias_removed 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    set rails {}
-    set vias {}
-    foreach shape [$swire getWires] {
-      if {[$shape isVia]} {
-        lappend vias $shape
-      } elseif {[[$shape getTechLayer] getName] eq "M2"} {
-        lappend rails $shape
-      }
-    }
-    foreach rail $rails {
-      lassign [shape_box $rail] x0 y0 x1 y1
-      set cuts {}
-      foreach macro $macro_boxes {
-        if {[overlaps [list $x0 $y0 $x1 $y1] $macro]} {
-          lappend cuts [list [expr {[lindex $macro 0] - $clear}] [expr {[lindex $macro 2] + $clear}]]
-        }
-      }
-      if {![llength $cuts]} {
-        continue
-      }
-      set layer [$rail getTechLayer]
-      set type [$rail getWireShapeType]
-      set pieces {}
-      set start $x0
-      foreach cut [lsort -integer -index 0 $cuts] {
-        lassign $cut c0 c1
-        if {$c0 > $start} {
-          lappend pieces [list $start [expr {min($c0, $x1)}]]
-        }
-        set start [expr {max($start, $c1)}]
-      }
-      if {$start < $x1} {
-        lappend pieces [list $start $x1]
-      }
-      foreach via $vias {
-        lassign [shape_box $via] v0 w0 v1 w1
-        foreach cut $cuts {
-          lassign $cut c0 c1
-          if {$v1 > $c0 && $v0 < $c1 && $w1 > $y0 && $w0 < $y1} {
-            odb::dbSBox_destroy $via
-            incr vias_removed
-            break
-          }
-        }
-      }
-      odb::dbSBox_destroy $rail
-      foreach piece $pieces {
-        lassign $piece p0 p1
-        odb::dbSBox_create $swire $layer $p0 $y0 $p1 $y1 $type
-      }
-      incr trimmed
-    }
-  }
-}
-puts "M2 rails cut back from macros: $trimmed, vias under the cuts removed: $vias_removed"
-set left [supply_overlaps $block $macro_boxes M2]
+set left [supply_overlaps $block $macro_boxes {M1 M2}]
 if {[llength $left]} {
-  error "M2 supply shapes still overlap macros: [lrange $left 0 4]"
+  error "[llength $left] rail shapes run into macros, for example [lrange $left 0 2]"
 }
 
 write_db $out_dir/2_pdn.odb
