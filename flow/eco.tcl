@@ -1,5 +1,8 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route again only the nets whose pins changed or moved
+# Timing ECO on the routed database, by threshold-voltage swaps only. The
+# RVT and SLVT cells share their footprint and pins, so a swap needs no new
+# routing, and the stage checks that no other change was made. An incremental detailed route after a repair that added buffers
+# (run slice-10b) reported 2.2 million violations in its first pass, as
+# the router took every net's guides, and was stopped.
 
 source flow/common.tcl
 
@@ -8,7 +11,6 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics
 keep_out_cells
-set_routing_layers -signal $routing_layers -clock $routing_layers
 set block [ord::get_db_block]
 
 # Extracted parasitics for both corners
@@ -20,100 +22,137 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+proc report_eco_timing {title} {
+  puts $title
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
 set reports $out_dir/5_eco_timing.rpt
 sta::redirect_file_begin $reports
-puts "Before the ECO, extracted"
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_eco_timing "Before the ECO, extracted"
 sta::redirect_file_end
 
-# Each signal net's pins and their places, to find what the repair touched
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[[$inst getMaster] getName]
-  }
-  return [lsort $pins]
-}
-proc signal_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
-  return $nets
-}
-set before [signal_nets $block]
-
-# Cells in place stay put. Only new and resized cells are legalised.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
-  }
-}
+# The global router watches cell changes once it has started, and a swap
+# with it unstarted crashes in its callback. Its incremental route is never
+# ended, so every wire stays as the detailed router left it.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-legalize
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
 
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+# Masters of the other flavour, by name
+proc other_flavour {master_name from to} {
+  regsub "_ASAP7_75t_$from\$" $master_name "_ASAP7_75t_$to" name
+  if {$name eq $master_name} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $name]
+}
+
+# Slew misses: the driver of each pin over its limit goes to SLVT
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set swapped_for_slew 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
   }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "Nets to route again: $changed"
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
-
-# Ten passes at most. The ECO touches a few hundred nets, and the router
-# otherwise goes on to its 64th pass over violations that it left the first
-# time (shorts to the supply's via stacks beside the register files' pins
-# in slice-10).
-if {$changed > 0} {
-  detailed_route \
-    -output_drc $out_dir/5_eco_drc.rpt \
-    -droute_end_iter 10 \
-    -verbose 1
-}
-
-set violations 0
-if {$changed > 0 && [file exists $out_dir/5_eco_drc.rpt]} {
-  set drc [open $out_dir/5_eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set faster [other_flavour [[$inst getMaster] getName] R SL]
+    if {$faster ne ""} {
+      $inst swapMaster $faster
+      incr swapped_for_slew
     }
   }
-  close $drc
 }
-puts "ECO detailed route DRC violations: $violations"
-write_db $out_dir/5_eco.odb
+puts "Drivers moved to SLVT for slew: $swapped_for_slew"
+
+# Setup: every RVT cell on a failing path goes to SLVT, worst paths first,
+# for a few rounds. The resizer's own swap move found no SLVT twin here and
+# sized cells up instead, which would need new routing. Hold buffers stay,
+# so that hold does not lose what they bought.
+set swapped_for_setup 0
+for {set round 1} {$round <= 6} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {![llength $paths]} {
+    break
+  }
+  set swapped 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match hold* [$inst getName]]} {
+        continue
+      }
+      set faster [other_flavour [[$inst getMaster] getName] R SL]
+      if {$faster ne ""} {
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+  }
+  puts "Round $round: [llength $paths] failing endpoints, $swapped cells moved to SLVT"
+  incr swapped_for_setup $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "Cells moved to SLVT for setup: $swapped_for_setup"
+
+# Nothing but the flavour may change
+set changed 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[dict exists $masters_before [$inst getName]]} {
+    set before [dict get $masters_before [$inst getName]]
+    if {$before ne $name && [regsub {_(R|SL)$} $before ""] ne [regsub {_(R|SL)$} $name ""]} {
+      incr changed
+    }
+  } else {
+    incr changed
+  }
+}
+if {$changed || [dict size $masters_before] != [llength [$block getInsts]]} {
+  error "the ECO changed $changed cells beyond their flavour"
+}
 
 sta::redirect_file_append $reports
-puts "ECO: $changed nets routed again, $violations DRC violations"
-report_design_area
+report_eco_timing "After the ECO"
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+puts [format "SLVT cells after the ECO: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 sta::redirect_file_end
+write_db $out_dir/5_eco.odb
 puts [exec cat $reports]
