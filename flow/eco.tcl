@@ -5,10 +5,19 @@
 # the router took every net's guides, and was stopped.
 
 source flow/common.tcl
+if {$level eq "rtb_top"} {
+  source flow/top_procs.tcl
+  read_liberty -corner slow $::env(SLICE_VIEWS)/rtb_slice_ss.lib
+  read_liberty -corner fast $::env(SLICE_VIEWS)/rtb_slice_ff.lib
+}
 
 load_design $::env(INPUT)
 set ::clock_tree_built 1
-read_constraints
+if {$level eq "rtb_top"} {
+  read_top_constraints
+} else {
+  read_constraints
+}
 set_wire_parasitics
 keep_out_cells
 set block [ord::get_db_block]
@@ -145,7 +154,7 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE"} {
+  if {![$master isBlock] && [$master getType] eq "CORE"} {
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt

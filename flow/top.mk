@@ -16,7 +16,7 @@ SLICE_LIBS := $(SLICE_VIEWS)/rtb_slice_ss.lib $(SLICE_VIEWS)/rtb_slice_ff.lib
 SLICE_VIEW_CORNERS := ss ff tt
 ABSTRACT := flow/abstract.tcl $(KIT)
 
-.PHONY: slice-abstract top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-finish top-gds
+.PHONY: slice-abstract top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco top-finish top-gds
 
 # One session a view, each with one corner loaded
 slice-abstract:
@@ -69,9 +69,14 @@ top-route: top-grt
 	@$(STAMP) $(TOP)/5_route.odb $(TOP)/5_grt.odb flow/top_route.tcl $(TOP_BACK) -- \
 	  sh -c '$(TIMED) $(TOP)/5_route.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_grt.odb $(OPENROAD) -log $(TOP)/5_route.log flow/top_route.tcl && $(call no_unmatched,$(TOP)/5_route.log)'
 
-top-finish: top-route
-	@$(STAMP) $(TOP)/6_final.odb $(TOP)/5_route.odb flow/top_finish.tcl $(TOP_BACK) -- \
-	  sh -c '$(TIMED) $(TOP)/6_final.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_route.odb $(OPENROAD) -log $(TOP)/6_final.log flow/top_finish.tcl && $(call no_unmatched,$(TOP)/6_final.log)'
+# Threshold-voltage swaps on the routed database, as for the slice
+top-eco: top-route
+	@$(STAMP) $(TOP)/5_eco.odb $(TOP)/5_route.odb flow/eco.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/5_eco.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_route.odb $(OPENROAD) -log $(TOP)/5_eco.log flow/eco.tcl && $(call no_unmatched,$(TOP)/5_eco.log)'
+
+top-finish: top-eco
+	@$(STAMP) $(TOP)/6_final.odb $(TOP)/5_eco.odb flow/top_finish.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP)/6_final.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_eco.odb $(OPENROAD) -log $(TOP)/6_final.log flow/top_finish.tcl && $(call no_unmatched,$(TOP)/6_final.log)'
 
 # The slice's cell takes its layout from the slice's own GDS
 top-gds: top-finish
