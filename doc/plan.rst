@@ -317,10 +317,15 @@ die-side edges, with their pins (all on the left edge, on M4) turned toward
 the logic, and the scoreboard macros stand near the spine edge beside the
 updater. Macros are placed in R0 or MY only, since their M4 pins would lie
 across the track direction if turned by 90 degrees. Each macro keeps a halo
-of about 2 um, room for five hold buffers on every input.
+of about 2 um, room for five hold buffers on every input. A macro's origin
+is a multiple of the M4 pitch, so that its pins are on track, and neither
+edge may lie within 27 nm of a row boundary, where a supply rail would run
+into the macro's M2 obstruction.
 
 Slices route signals on M1 to M6 and the top on M1 to M7. Each slice's grid
-ends in M6 straps, which are its supply pins. The top's grid adds M7 to M9
+ends in M6 straps, which are its supply pins. Its M5 straps run at a 5.4 um
+pitch, and at 1.08 um over the register files, which draw the most current
+for their width. The top's grid adds M7 to M9
 and reaches the slices through M6 to M7 vias. The static IR-drop limit of 3%
 is shared as 1% inside a slice and 2% at the top, and the top's check is fed
 at points on M9 at a 50 um bump pitch.
