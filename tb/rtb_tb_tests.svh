@@ -337,6 +337,34 @@
     end
   endtask
 
+  // Release serves pairs in turn. Slice 2 is full, pair b holding 191
+  // packets, when b's ACK arrives among ACKs for pair a in every cycle.
+  // Each of those moves a's edge by one byte inside its one long packet, so
+  // a has release work all the time. The descriptors of b must still come
+  // back in time, which the ingress monitor sees as tready rising.
+  task automatic release_in_turn();
+    int a;
+    int b;
+    a = 2 * 64 + 24;
+    b = 2 * 64 + 25;
+    open_pairs('{a, b});
+    queue_packet(a, 92, 16);
+    wait_packets(a);
+    for (int i = 0; i < DESCRIPTORS - 1; i++) queue_packet(b, 1, rng.range(1, 16));
+    while (m.slices[2].in_use < DESCRIPTORS) @(tick);
+    wait_packets(b);
+    cycles(100);
+    for (int i = 0; i < 800; i++) begin
+      send_ack(a, p_acked[a] + 1);
+      if (i == 100) ack_sent(b);
+    end
+    wait_events_sent();
+    ack_all(a);
+    wait_quiet(32, 20000);
+    wait_settled();
+    reg_expect(slice_reg(REG_FREE, 2), DESCRIPTORS);
+  endtask
+
   task automatic test_short_packets();
     int        list[$];
     int        p;
@@ -359,6 +387,7 @@
     wait_quiet(32, 20000);
     wait_settled();
     reg_expect(slice_reg(REG_FREE, 2), DESCRIPTORS);
+    release_in_turn();
 
     // sustained rates, ACKs covering the newest packet
     ack_permille = 1000;
@@ -420,6 +449,7 @@
     check_counters();
     timer_each_pair();
     long_sweep();
+    neighbour_restarts();
 
     // Every timer has fired once since the last restarts, so no expiry is
     // left to count. A write of any value clears EXPIRIES.
@@ -522,6 +552,46 @@
     wait_quiet(32, 10000);
   endtask
 
+  // Every pair keeps its own cursor. Each of the 256 pairs stores three
+  // packets and gets three retransmit requests, one after another: the
+  // first names a block on the second packet and replays the first, the
+  // second names a block on the third packet and goes on from the second,
+  // and the third repeats the second and replays nothing. That is two
+  // packets a pair, from the ring or refetched.
+  task automatic cursor_every_pair();
+    int     list[$];
+    longint seen;
+    longint replays;
+    for (int p = 0; p < 256; p++) begin
+      if (p_state[p] == PS_CLOSED) send_open(p);
+      list.push_back(p);
+    end
+    foreach (list[i]) wait_state(list[i], PS_OPEN);
+    foreach (list[i]) ack_all(list[i]);
+    wait_quiet(32, 10000);
+    wait_settled();
+    for (int j = 0; j < 3; j++) foreach (list[i]) queue_packet(list[i], 1, rng.range(1, 16));
+    wait_ingress_idle();
+    cycles(16);
+
+    seen = eg_packets + rf_requests;
+    for (int round = 0; round < 3; round++) begin
+      foreach (list[i]) begin
+        int x;
+        x = list[i];
+        if (round == 0) send_ack(x, p_acked[x], 4'b1001, {128'h0, blk(sent_seq(x, 1), sent_end(x, 1))});
+        else send_ack(x, p_acked[x], 4'b1001, {128'h0, blk(sent_seq(x, 2), sent_end(x, 2))});
+      end
+      wait_quiet(32, 10000);
+    end
+    replays = eg_packets + rf_requests - seen;
+    $display("NOTE three requests on each of 256 pairs: %0d replays", replays);
+    if (replays != 2 * 256) bench_fail($sformatf("%0d replays for three requests on each of 256 pairs, expected 512", replays));
+    foreach (list[i]) ack_all(list[i]);
+    wait_quiet(32, 10000);
+    wait_settled();
+  endtask
+
   // 6. Two SACK holes replayed, a trigger for each pair of a slice, and a
   // freed descriptor reused by another pair
   task automatic test_reuse_holes();
@@ -557,6 +627,7 @@
     wait_quiet(32, 10000);
 
     trigger_burst();
+    cursor_every_pair();
 
     // Descriptor reuse. Every descriptor of slice 0 is in use when the timer
     // of pair a fires, so the one freed from its first packet holds bytes of

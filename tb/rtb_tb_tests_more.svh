@@ -92,6 +92,31 @@
     $display("NOTE stale triggers: 12 requests each followed by its close, %0d of those pairs replayed before the close credit", early);
   endtask
 
+  // A close changes its own pair only. Pair 40 of every slice closes while
+  // the other 63 pairs of its slice are open, and each of those must still
+  // store a packet after the close credit.
+  task automatic close_among_open();
+    int list[$];
+    int closing[$];
+    for (int k = 0; k < 4; k++) begin
+      closing.push_back(k * 64 + 40);
+      for (int i = 0; i < 64; i++) if (p_state[k * 64 + i] == PS_CLOSED) list.push_back(k * 64 + i);
+    end
+    open_pairs(list);
+    foreach (closing[i]) send_close(closing[i]);
+    foreach (closing[i]) wait_state(closing[i], PS_CLOSED, 5000);
+
+    list.delete();
+    for (int p = 0; p < 256; p++) if (p_state[p] == PS_OPEN) list.push_back(p);
+    if (list.size() != 4 * 63) bench_fail($sformatf("bench: %0d pairs open after the closes, expected 252", list.size()));
+    foreach (list[i]) queue_packet(list[i], 1, rng.range(1, 16));
+    wait_ingress_idle();
+    wait_quiet(32, 10000);
+    check_counters();
+    foreach (list[i]) ack_all(list[i]);
+    wait_quiet(32, 10000);
+  endtask
+
   // 7. Close and reopen over 200 times, then retransmit requests dropped by a close
   task automatic test_reopen();
     int list[$];
@@ -112,6 +137,7 @@
     for (int k = 0; k < 4; k++) in_gap_permille[k] = 0;
     m.exact_walk = 1;
     stale_trigger_rounds();
+    close_among_open();
     for (int k = 0; k < 4; k++)
       if (m.slices[k].in_use != 0) bench_fail($sformatf("model holds %0d packets on slice %0d", m.slices[k].in_use, k));
     wait_settled();
@@ -618,6 +644,55 @@
       foreach (list[i]) ack_all(list[i]);
       wait_quiet(64, 20000);
     end
+  endtask
+
+  // Restarts of one pair leave the timers of its neighbours alone. Pairs 61
+  // and 63 of every slice store one packet and get no ACK, while pair 62
+  // stores a packet every 500 cycles. Pairs 61 and 63 must each see a timer
+  // replay within RTO + 2 ticks of their own store.
+  task automatic neighbour_restarts();
+    int     waiting[$];
+    int     busy[$];
+    longint c0;
+    longint next;
+    bit     done;
+    reg_write(REG_RTO, 1);
+    for (int k = 0; k < 4; k++) begin
+      waiting.push_back(k * 64 + 61);
+      waiting.push_back(k * 64 + 63);
+      busy.push_back(k * 64 + 62);
+    end
+    foreach (waiting[i]) if (p_state[waiting[i]] == PS_CLOSED) open_pair(waiting[i]);
+    foreach (busy[i]) if (p_state[busy[i]] == PS_CLOSED) open_pair(busy[i]);
+    c0 = cyc;
+    foreach (waiting[i]) queue_packet(waiting[i], 1, 16);
+    wait_ingress_idle();
+
+    next = cyc;
+    done = 0;
+    while (!done) begin
+      @(tick);
+      if (cyc >= next) begin
+        foreach (busy[i]) queue_packet(busy[i], 1, 16);
+        next = cyc + 500;
+      end
+      done = 1;
+      foreach (waiting[i]) begin
+        int     p;
+        longint from;
+        p = waiting[i];
+        if (timer_after(p, c0) != 0) continue;
+        done = 0;
+        from = m.pairs[p].last_restart;
+        if (cyc > from + longint'(m.rto_high_after(from) + 2) * TICK_CYCLES + 600)
+          bench_fail($sformatf("no timer replay of pair %0d within RTO + 2 ticks of its store in cycle %0d, with pair %0d restarting",
+                               p, from, busy[i / 2]));
+      end
+    end
+    foreach (waiting[i]) ack_all(waiting[i]);
+    wait_ingress_idle();
+    foreach (busy[i]) ack_all(busy[i]);
+    wait_quiet(64, 20000);
   endtask
 
   // A sweep held past the next tick by expiries that wait for their event
