@@ -23,10 +23,19 @@ set drt_args [list -drc_report_iter_step 4]
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   lappend drt_args -droute_end_iter $::env(DROUTE_END_ITER)
 }
+# The router writes a database after each pass (drt_iterN.odb, in the
+# folder it runs in), so that a run stopped early leaves its last pass.
+# At the top a pass took up to 84 minutes (run top-3).
+set out_dir [file normalize $out_dir]
+set reports [file normalize $reports]
+set_debug_level DRT snapshot 1
+set here [pwd]
+cd $out_dir
 detailed_route \
   -output_drc $out_dir/5_route_drc.rpt \
   -output_maze $out_dir/5_route_maze.log \
   -verbose 1 {*}$drt_args
+cd $here
 
 # The kit's technology LEF has no antenna rules, so this check passes
 # whatever the wiring. It is run so that the report exists.
