@@ -145,3 +145,62 @@ run. This was not looked into here.
 
 The new scenarios have not been run at gate level, and the slice has had
 no whole sign-off run on this bench.
+
+Top survivor 7
+--------------
+
+The top's draw does not apply survivor 7 as the third run did by hand.
+The reset branch at ``rtb_retransmit.sv:337`` reaches the draw as a
+multiplexer (``rst ? 0 : next``), and the mutant inverts that
+multiplexer's output. ``arm_valid`` of ``u_slice2.u_retransmit`` is
+therefore inverted in every cycle, not only in reset: it is high from
+reset on and low only in the cycle after a walk that a timer expiry began.
+The arm queue then restarts the timer of ``arm_pair``, the pair of the
+slice's last walk, every few cycles, and that timer never fires. In the
+idle run no pair holds a packet while RTO is 1, so EXPIRIES stays 0 and
+the run passes. The draw applies the mutant to ``u_slice2`` alone, the
+idle run is one of the twelve it runs, and its resets and clocks are
+those of the bench's own runs, so none of these was the cause. The
+draw's own build of the bench passes the idle run with this mutant.
+
+The idle run now ends with a case taken from the timer rule of the
+specification. A timer is restarted only by a store, an ACK that moves
+the edge and a served expiry, and a pair with outstanding packets sees an
+expiry within RTO + 2 ticks of its last restart. With RTO at 1, pair 25
+of every slice stores one packet and gets a retransmit request (flags
+bit 3, edge unchanged), and is acknowledged only after a timer replay.
+The walk for the request is the last one its slice makes, so under the
+mutant pair 153 is restarted from then on:
+
+.. code-block:: text
+
+   BENCH FAIL no timer replay of pair 153 within RTO + 2 ticks of its store in cycle 18973, after a retransmit request [cycle 31862]
+
+The idle run was run alone with the bench's simulator command on four
+builds: the RTL, the draw's mutated netlist (with ``+signoff_mutant=7``
+and without), and two copies of the RTL with the mutation in ``u_slice2``
+only, one in the draw's form and one as the reset value alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - before
+     - after
+   * - RTL, or the draw's netlist with no mutant
+     - pass (21 us)
+     - pass (30 us)
+   * - draw's netlist, mutant 7
+     - pass
+     - fail in cycle 31862
+   * - RTL copy, mutant 7 in the draw's form
+     - pass
+     - fail in cycle 31862
+   * - RTL copy, reset value of ``arm_valid`` alone
+     - fail, EXPIRIES reads 1 (third run)
+     - fail, EXPIRIES reads 1
+
+The RTL also passes with random initial values (``+verilator+rand+reset+1``,
+seeds 1 and 2). The other eleven runs do not call the new case and were
+not run again, nor was the top's draw, and the case has not been run at
+gate level.

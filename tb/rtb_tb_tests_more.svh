@@ -371,6 +371,8 @@
     for (int k = 0; k < 4; k++) serve_in_turn(k);
     port_share();
     check_counters();
+    timer_after_request();
+    check_counters();
   endtask
 
   // 11. Register map
@@ -693,6 +695,45 @@
     wait_ingress_idle();
     foreach (busy[i]) ack_all(busy[i]);
     wait_quiet(64, 20000);
+  endtask
+
+  // A retransmit request does not restart the timer, and neither does the
+  // walk that serves it. Pair 25 of every slice stores one packet and gets a
+  // request with no ACK, so that walk is the last one its slice makes. Each
+  // pair must still see a timer replay within RTO + 2 ticks of its store.
+  task automatic timer_after_request();
+    int     list[$];
+    longint c0;
+    bit     done;
+    m.exact_walk = 0;
+    reg_write(REG_RTO, 1);
+    for (int k = 0; k < 4; k++) list.push_back(k * 64 + 25);
+    open_pairs(list);
+    c0 = cyc;
+    foreach (list[i]) queue_packet(list[i], 1, 16);
+    wait_ingress_idle();
+    foreach (list[i]) send_trigger(list[i]);
+
+    done = 0;
+    while (!done) begin
+      @(tick);
+      done = 1;
+      foreach (list[i]) begin
+        int     p;
+        longint from;
+        p = list[i];
+        if (timer_after(p, c0) != 0) continue;
+        done = 0;
+        from = m.pairs[p].last_restart;
+        if (cyc > from + longint'(m.rto_high_after(from) + 2) * TICK_CYCLES + 600)
+          bench_fail($sformatf("no timer replay of pair %0d within RTO + 2 ticks of its store in cycle %0d, after a retransmit request",
+                               p, from));
+      end
+    end
+    foreach (list[i]) ack_all(list[i]);
+    wait_quiet(64, 20000);
+    reg_write(REG_RTO, RTO_RESET);
+    m.exact_walk = 1;
   endtask
 
   // A sweep held past the next tick by expiries that wait for their event
