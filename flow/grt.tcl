@@ -24,8 +24,10 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -allo
 estimate_parasitics -global_routing
 # Margins for what extraction adds after detailed routing: slice-10b left
 # setup at -9.3 ps and hold at -11.4 ps on extracted parasitics from a
-# repair to 0 and 10 ps here.
-repair_design
+# repair to 0 and 10 ps here, and in slice-11 the scan-enable nets to the
+# cloned clock gates' SE pins read up to 375 ps of slew extracted, where
+# this estimate had them under 320.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_timing -hold -hold_margin 20
 global_route -start_incremental
