@@ -222,3 +222,77 @@ without the ECO, by ``flow/finish.tcl`` on ``5_route.odb``, and its timing
 misses stand in the pending list. The hint for this router is to destroy
 every wire and route again from the kept guides, which here costs the
 65 minutes of a full detailed route.
+
+
+Run slice-11: grid, clock gates, refetch budget and a swap-only ECO
+-------------------------------------------------------------------
+
+Slice-11 took the fixes for the first whole sign-off run's misses through
+the whole slice flow, from synthesis to GDS (``make slice-eco``, then
+``slice-gds`` and ``slice-abstract``, at commit 4d2c70d's flow less the
+global-route slew margin added after it):
+
+* Macro origins step along the M4 pitch until neither edge lies within
+  27 nm of a row boundary. A macro's bottom had sat on one, and the M2
+  rail there ran 9 nm into it along its whole width (14 such shapes in
+  slice-10b's grid, 7 VSS shorts at sign-off). The macros moved by up to
+  2.1 um, and the grid stage now stops on any rail shape inside a macro.
+  A first try cut the M2 rails back by script, which took their M1 to M2
+  via arrays along and left four rows unconnected (check_power_grid at
+  placement), so it was dropped.
+* The register files get their own M5 straps at 1.08 um, joined to M6.
+  The supply stacks beside the macros' pin edges that the route stage
+  removes came to 0 shapes.
+* Fine clock gates drive groups of at most 12 registers within 40 um
+  (20 within 60 um before): 1,330 fine gates, 352 balance buffers.
+* The refetch outputs get 800 ps outside the slice (650 before), since
+  the top's route from a north slice to the south pins took 357 ps.
+* Global-route repair keeps 10 ps of setup and 20 ps of hold margin, and
+  the flow no longer repairs setup from ``scan_en``.
+
+.. code-block:: text
+
+   stage                        setup WNS   TNS      hold WNS   note
+   tree, after repair           -2.3        -4.2     +5.0       latest sink 391.5 ps
+   global route, after repair   -47.9       -134.3   -3.1       0 overflow, 2,399 hold buffers
+   routed, extracted            -26.9       -62.2    -3.4       62 SE pins over 320 ps of slew
+   after the ECO                +1.2        0        -3.4       27 cells moved to SLVT
+
+   detailed route pass   0       1      2      3    4    5    6
+   violations         19,813  2,765  1,936   29    4    4    0    (94 minutes, 12 threads)
+
+The timing ECO now only swaps RVT cells for their SLVT twins, which share
+footprint and pins, so nothing is routed again; the stage fails if any
+other change is made. Its earlier form added hold and repair buffers and
+routed their nets again, and the router's first pass on slice-10b counted
+2.2 million violations (it had every net's guides and reported errors
+against wires already in place). The resizer's own swap move sized 72
+cells up instead, which would have needed new routing, so the stage swaps
+by script: the drivers of slew misses, then every RVT cell on a failing
+setup path, hold buffers left alone. On slice-10b's database it took setup
+from -103.9 ps (with the new refetch budget) to +0.2 ps with 223 swaps.
+
+What the swaps cannot fix stays open. Hold is -3.4 ps at FF, and 62 SE
+pins of cloned clock gates have up to 375 ps of slew at SS: one
+scan-enable buffer drives a gate and all its clones across the slice, and
+the global-route estimate had those nets under the limit. The slice's
+global-route repair now keeps a 20% slew margin for the next run.
+
+Own checks on the extracted slice (``scripts/flat_timing.sh clock``,
+``scripts/utilization.tcl``):
+
+.. code-block:: text
+
+   PASS slow slice skew 72.8 ps over 11086 sinks, 340.6 to 413.3 ps (limit 80.0)
+   FAIL slow slice insertion 413.3 ps at rf_data[64]$_DFF_P_/CLK (limit 330)
+   PASS fast slice skew 57.3 ps over 11086 sinks, 221.1 to 278.4 ps (limit 80.0)
+   PASS rtb_slice starting utilization 53.10%
+        rtb_slice final utilization 63.00% (54272 cells; no bar)
+
+The smaller gate groups did not shorten the tree: insertion is 413 ps
+against 411 ps in slice-10b, still over the plan's 330 ps.
+
+The abstract of slice-11 has the same signal pins as slice-10b's. Its
+supply pins gain two M6 pieces over the register files, and its bloated
+obstructions start 0.153 um higher, so the top routed on slice-10b's
+abstract is still legal against it.
