@@ -44,8 +44,13 @@ awk '/^module ICGx1_ASAP7_75t_R/ { skip = 1 } !skip { print } skip && /^endmodul
   "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   | sed 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' > "$work/seq_cells.v"
 
-# The clock tree's SLVT buffers and gates behave as their RVT twins
-sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$models/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$work/invbuf_slvt.v"
+# SLVT cells (the clock tree, and the cells that the timing ECO swapped)
+# behave as their RVT twins. The clock gates keep our model.
+awk '/^module ICG/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' "$work/seq_cells.v" \
+  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > "$work/seq_slvt.v"
+for family in AO INVBUF OA SIMPLE; do
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$models/asap7sc7p5t_${family}_RVT_TT_201020.v" > "$work/${family}_slvt.v"
+done
 for gate in ICGx2 ICGx4; do
   sed "s/ICGx1_ASAP7_75t_R/${gate}_ASAP7_75t_SL/" tb/cells/ICGx1_ASAP7_75t_R.sv > "$work/${gate}_slvt.sv"
 done
@@ -86,7 +91,8 @@ if ! iverilog -g2012 $defines -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$models/asap7sc7p5t_OA_RVT_TT_201020.v" \
   "$models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   tb/cells/ICGx1_ASAP7_75t_R.sv \
-  "$work/invbuf_slvt.v" "$work/ICGx2_slvt.sv" "$work/ICGx4_slvt.sv" \
+  "$work/seq_slvt.v" "$work/AO_slvt.v" "$work/INVBUF_slvt.v" "$work/OA_slvt.v" "$work/SIMPLE_slvt.v" \
+  "$work/ICGx2_slvt.sv" "$work/ICGx4_slvt.sv" \
   rtl/macros/*.sv \
   "$slice_netlist" $top_files > "$work/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$work/compile.log" | tail -20
