@@ -145,3 +145,29 @@ top's legalisation is back to top-1's, without padding, and the worst
 setup path is now the north slices' refetch bus (``rf1_valid``, -153 ps at
 the second global route), whose three repeaters drive 31 to 35 fF of M7
 each across the slices.
+
+
+Run top-3: the top on the routed slice's views
+----------------------------------------------
+
+Run top-3 took the top from synthesis on views of the routed slice-10b
+(``6_final.odb`` and its extracted SPEF, one corner a session), with the
+flow's setup check from ``scan_en`` dropped, since sign-off holds that
+port constant in both modes and repair had spent itself on the clock
+gates' SE pins in top-1. Global and detailed routing are now stages of
+their own (``5_grt.odb``, ``5_route.odb``).
+
+.. code-block:: text
+
+   stage                    setup WNS (SS)   TNS       hold WNS (FF)   slice clock pin
+   tree, after repair       -93.7            -4,808    +9.1            201 ps
+   global route             -4.6             -7.8      -19.1           179 ps
+   repair on second route   -53.3            -89.5     -0.2            184 ps
+
+The tree took 918 hold buffers (1,220 in top-1) and global routing had no
+overflow (M2 31.5%, M7 16.3%). The worst paths are the north slices'
+refetch outputs: three repeaters carry ``rf1_valid`` from the slice pin
+to the south edge in 357 ps (43, 154 and 158 ps), two of the hops each
+crossing a slice where no repeater can stand, and the slice's own part
+took up its 650 ps budget. The slice now keeps 276 ps for those outputs
+(800 ps outside), from slice-11 on.
