@@ -40,7 +40,10 @@ if {$mode eq "func"} {
   set site_width [$site getWidth]
   set row_height [$site getHeight]
 
-  # Macros: inside the core, on the row and site grid, no overlaps
+  # Macros: inside the core, on the site grid, their origin on the M4
+  # pitch and both edges clear of the row rails, no overlaps
+  set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitchY]
+  set rail_clearance [ord::microns_to_dbu 0.027]
   set boxes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -58,8 +61,14 @@ if {$mode eq "func"} {
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "macro $name lies outside the core"
     }
-    if {([$box xMin] - $core_x) % $site_width || ([$box yMin] - $core_y) % $row_height} {
+    if {([$box xMin] - $core_x) % $site_width || [$box yMin] % $m4_pitch} {
       fail "macro $name is off the placement grid"
+    }
+    foreach edge [list [$box yMin] [$box yMax]] {
+      set offset [expr {($edge - $core_y) % $row_height}]
+      if {$offset < $rail_clearance || $row_height - $offset < $rail_clearance} {
+        fail "macro $name has an edge within 27 nm of a row rail"
+      }
     }
     foreach other $boxes {
       lassign $other other_name x0 y0 x1 y1
