@@ -26,7 +26,7 @@ slice-route: slice-grt
 
 # Timing repair on the routed database, with extracted parasitics
 slice-eco: slice-route
-	@$(STAMP) $(SLICE)/5_eco.odb $(SLICE)/5_route.odb flow/eco.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	@$(STAMP) $(SLICE)/5_eco.odb $(SLICE)/5_route.odb flow/eco.tcl flow/extract.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
 	  sh -c '$(TIMED) $(SLICE)/5_eco.time env $(SLICE_ENV) INPUT=$(SLICE)/5_route.odb $(OPENROAD) -log $(SLICE)/5_eco.log flow/eco.tcl && $(call no_unmatched,$(SLICE)/5_eco.log)'
 
 slice-finish: slice-eco

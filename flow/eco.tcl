@@ -22,11 +22,16 @@ set_wire_parasitics
 keep_out_cells
 set block [ord::get_db_block]
 
-# Extracted parasitics for both corners
+# Extracted parasitics for both corners. Extraction drops the wires'
+# patches from the database it runs on (sign-off then found 14,026 M2
+# minimum-area errors in slice-11), so it runs in a session of its own.
 set spef $out_dir/5_eco_start.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $spef
+file delete -force $spef
+exec env INPUT=$::env(INPUT) SPEF=$spef openroad -exit -no_splash -threads 4 \
+  -log $out_dir/5_eco_extract.log flow/extract.tcl > /dev/null 2>@1
+if {![file exists $spef]} {
+  error "extraction wrote no SPEF"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

@@ -71,7 +71,7 @@ top-route: top-grt
 
 # Threshold-voltage swaps on the routed database, as for the slice
 top-eco: top-route
-	@$(STAMP) $(TOP)/5_eco.odb $(TOP)/5_route.odb flow/eco.tcl $(TOP_BACK) -- \
+	@$(STAMP) $(TOP)/5_eco.odb $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl $(TOP_BACK) -- \
 	  sh -c '$(TIMED) $(TOP)/5_eco.time env $(TOP_BACK_ENV) INPUT=$(TOP)/5_route.odb $(OPENROAD) -log $(TOP)/5_eco.log flow/eco.tcl && $(call no_unmatched,$(TOP)/5_eco.log)'
 
 top-finish: top-eco
