@@ -270,3 +270,23 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 50,976
      - supply stacks beside macro edges taken out; skew 74.8 ps, insertion 411 ps at SS; the ECO's routing failed
+   * - slice-11
+     - rtb_slice
+     - GDS and a whole sign-off run, after a swap-only ECO
+     - +1.2 at sign-off
+     - 0
+     - +2.6 at sign-off
+     - 0
+     - 0 (router); see the sign-off record
+     - 54,272
+     - macros off the row rails, register-file straps, gate groups of 12, refetch budget 800 ps; skew 72.8 ps, insertion 413 ps
+   * - top-3
+     - rtb_top
+     - GDS of the first detailed-routing pass; sign-off run stopped
+     - -53.3 at global route
+     - -89.5
+     - -0.2
+     - 0
+     - 31,020 after pass 0
+     - 21,106
+     - slice-10b's views; pass 1 of routing too slow for the session

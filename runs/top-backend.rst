@@ -171,3 +171,41 @@ to the south edge in 357 ps (43, 154 and 158 ps), two of the hops each
 crossing a slice where no repeater can stand, and the slice's own part
 took up its 650 ps budget. The slice now keeps 276 ps for those outputs
 (800 ps outside), from slice-11 on.
+
+Detailed routing of top-3 ran into the same wall as top-1. On eight
+threads beside the slice's routing its first pass took 84 minutes and
+ended at 31,020 violations (M3 short and spacing errors most, in the spine
+and hub), and its second pass stood at 10% after 25 more minutes. It was
+restarted on ten threads with a database written after every pass, and
+stopped in its second pass at the session's deadline. The first pass's
+database (``drt_iter0.odb``) went through the ECO, finish and GDS stages
+so that the top has a GDS and a sign-off run on record, with what that
+routing is worth:
+
+.. code-block:: text
+
+   ECO on drt_iter0.odb     before          after
+   setup WNS (SS)           -104.8 ps       -56.0 ps
+   hold WNS (FF)            -31.3 ps        -31.3 ps
+   swaps                    333 drivers for slew, 161 cells for setup
+   SLVT share of the top    11.6% after the ECO
+
+The sign-off run on it (``signoff run signoff/rtb_top.toml -j 6
+--record``) passed lock, size, design, constrained, exceptions, sdc and
+bench, and placement, grid, structure, equivalence, parasitics, corners,
+antenna, power, IR drop, gate-level simulation of the final netlist and
+the RTL check had nothing left under their pending rows. It
+found 1,205 shorts, thousands of routing-rule errors, 299 slew misses at
+the output ports, port skew of 80.6 ps at ``u_dispatch.gate_on``, and 86
+clock-domain crossings with no entry. Its one large setup miss, -986 ps
+on ``scan_in[17]`` to the register ring's first scan flop, came from the
+functional constraints, which timed the ring chain's scan pins on
+``clk``; they are now on ``ring_clk`` in both modes, not yet run again.
+The run was stopped before DRC and the mutant draw had finished (the
+mutant draw passes on the RTL in the landing checks).
+
+The spine's routing is the top's open problem. Its 5 um bins hold 88 to
+98% cells, the slices' 2,300 spine pins enter a strip 16.4 um wide from
+both sides, and padding the cells there (top-2) left no room for the
+tree's hold buffers. Whatever the next run does, it must finish the
+detailed route on fewer cells or more room in the spine.
