@@ -71,13 +71,24 @@ set_input_delay {*}$outside -min 0 $refetch_inputs
 set_output_delay {*}$outside -max 445 $refetch_outputs
 set_output_delay {*}$outside -min 0 $refetch_outputs
 
-# Scan, 40% of the period
-set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports {scan_out*}]
+# Scan, 40% of the period. Chain 17 runs through the register ring's
+# flops, so its pins are timed on ring_clk.
+set core_scan_in {scan_en}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $core_scan_in]
+set scan_outputs [get_ports $core_scan_out]
 set_input_delay {*}$outside -max 444 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 444 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[17]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[17]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[17]}]
 
 # Register ring, on ring_clk
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]

@@ -33,10 +33,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set core_inputs [get_ports -filter "direction == input" {in?_* ev_* eg_* rf?_* scan_*}]
-set core_outputs [get_ports -filter "direction == output" {in?_* ev_* eg_* rf?_* scan_*}]
+# Scan chain 17 runs through the register ring's flops, on ring_clk
+set ring_inputs [get_ports {ring_in_valid ring_in_data* scan_in[17]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[17]}]
+set core_scan_in {scan_en}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [concat [get_ports -filter "direction == input" {in?_* ev_* eg_* rf?_*}] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports -filter "direction == output" {in?_* ev_* eg_* rf?_*}] [get_ports $core_scan_out]]
 
 set_input_delay {*}$outside -max 4000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
