@@ -68,3 +68,9 @@ The finished database from the corrected ECO was checked again with
      - pass (the one failing item is the pending row, since removed)
    * - lvs
      - 7 of 7 items pass: no wire missing from the GDS, no short or open
+   * - drc
+     - 3 of 3 items pass on the deck's sampled windows
+
+So the slice's one real miss at sign-off is the slew at the clock gates'
+SE pins; the others in the whole run were the ECO's own doing or pending
+rows with nothing left under them.
