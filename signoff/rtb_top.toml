@@ -55,6 +55,29 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, synchronised inside the block"
 
+# Ring node handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ack"]
+reason = "four-phase handshake of the ring node. req (ring_clk) enters the core through u_req_sync and ack (clk) returns through u_ack_sync, both two-flop synchronisers. Outside a reset, each side holds its level until it sees the other side answer through its own synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "core_ready is a level from the reset controller that changes only at the end of the reset sweep or when the core is reset again, and the ring samples it through the two-flop synchroniser u_ring_node.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_addr", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+to = ["creq_addr", "creq_wdata", "creq_write"]
+reason = "the request fields are loaded on ring_clk only while the node is idle, at least one ring cycle before req rises, and are not reloaded until req has fallen and the node is idle again. The core captures them once, on the first cycle it sees the synchronised req high. After a ring reset in the middle of a handshake the fields can reload one ring cycle (10 ns) after req falls, while the core still sees the old req for at most three clk cycles (3.3 ns), so the fields hold whenever it captures them, and the abort flag drops that access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_rdata", "u_ring_node.core_error"]
+to = ["u_ring_node.resp_rdata", "u_ring_node.resp_error"]
+reason = "the core loads its read data and error on the edge that raises ack and keeps them until its next access, which cannot start before req has fallen. The ring captures them once, on the first ring cycle it sees the synchronised ack high while req is high"
+
 [power]
 workload = "test=workload"
 from_ns = "full_start_ns"
