@@ -23,19 +23,21 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
 # SLVT buffers and gates, as in the slice. In RVT the trunk reached the
-# slices' pins at 259 ps against their budget of 220 ps.
+# slices' pins at 259 ps against their budget of 220 ps. A fine gate drives
+# its registers directly (see below), so it is an ICGx4.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_gate ICGx2_ASAP7_75t_SL
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_SL]
-set gate_master [$db findMaster $clock_gate]
+set coarse_gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+set fine_gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[string match ICG*_R [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
+    $inst swapMaster [expr {[string match *u_gate.u_icg [$inst getName]] ? $coarse_gate_master : $fine_gate_master}]
     incr swapped
   }
 }
-puts "Clock gates moved to $clock_gate: $swapped"
+puts "Clock gates moved to SLVT: $swapped"
 
 # The slices' clock pins are held off the tree and fed afterwards by a
 # trunk of their own. Left to the tree builder, they sat at its leaf level,
@@ -82,20 +84,48 @@ if {[llength $coarse_gates] == 0} {
   error "no coarse clock gates (u_gate) found"
 }
 
-# Fine gates with more than 20 registers are cloned, one copy for each
-# group of nearby registers, each copy beside its group
-set gate_group 20
+# Fine gates are cloned, one copy for each group of up to 12 registers
+# within 40 um, each copy beside its group, as in the slice. A copy takes
+# its scan enable from the nearest leaf of the scan-enable tree: on the
+# original's leaf, the copies of one gate spread that net across the
+# spine, and the slice's copies broke the slew limit that way.
+set scan_enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_leaf* [$inst getName]]} {
+    lappend scan_enable_leaves [concat [list [[$inst findITerm Y] getNet]] [iterm_centre [$inst findITerm Y]]]
+  }
+}
+proc nearest_scan_enable {x y} {
+  global scan_enable_leaves
+  set best ""
+  set best_distance inf
+  foreach leaf $scan_enable_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set gate_group 12
+set gate_span [ord::microns_to_dbu 40.0]
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [is_coarse_gate $gate]} {
     continue
   }
   set sinks [gate_sinks $gate]
-  if {[llength $sinks] <= $gate_group} {
+  set groups [split_groups $sinks $gate_group $gate_span]
+  if {[llength $groups] == 1} {
+    if {[llength $sinks]} {
+      $gate setLocation {*}[group_centre $sinks]
+    }
     continue
   }
   set copy 0
-  foreach group [split_groups $sinks $gate_group] {
+  foreach group $groups {
     lassign [group_centre $group] x y
     if {$copy == 0} {
       $gate setLocation $x $y
@@ -107,6 +137,13 @@ foreach gate [$block getInsts] {
     $clone setPlacementStatus PLACED
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set scan_enable_net [nearest_scan_enable $x $y]
+    set scan_enable_driver [net_driver [[$gate findITerm SE] getNet]]
+    if {$scan_enable_net ne "" && $scan_enable_driver ne "NULL"
+        && [string match scan_enable_leaf* [$scan_enable_driver getName]]} {
+      [$clone findITerm SE] disconnect
+      [$clone findITerm SE] connect $scan_enable_net
     }
     set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone$copy"]
     [$clone findITerm GCLK] connect $net
@@ -149,13 +186,29 @@ foreach pin $macro_clock_pins {
 }
 puts "Held [llength $macro_clock_pins] macro clock pins off the tree"
 
+# Fine gates drive their groups directly. Left to the tree builder in
+# top-3, each group got a root buffer and two leaf buffers (1,014 BUFx12 in
+# all, 4% of the spine), and every other branch was padded to match.
+set fine_nets {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && ![is_coarse_gate $gate]} {
+    lappend fine_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+}
+set_cts_config -skip_nets $fine_nets
+puts "Fine gate nets left to their gates: [llength $fine_nets]"
+
 # Tree. SLVT is free for the tree builder only. Left free for repair too,
-# 213 signal cells went to SLVT buffers.
+# 213 signal cells went to SLVT buffers. Clock gates are the builder's
+# macro sinks, clustered as in the slice.
 unset_dont_use [get_lib_cells $clock_buffers]
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 35 \
   -repair_clock_nets
 set_dont_use [get_lib_cells $clock_buffers]
 
@@ -241,6 +294,109 @@ foreach pin $macro_clock_pins {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$feed getName]]
   incr index
 }
+global_connect
+detailed_placement
+
+# Balance, as in the slice. The builder balances a coarse gate's branch as
+# a whole, so fine gates that it clustered alone run ahead of the rest.
+# Each buffer or gate of the tree gets BUFx12s ahead of its input, one for
+# each 21 ps by which the latest sink below it precedes the top's latest
+# sink, less those already ahead of its parent. The slices' clock pins are
+# off the tree here and get their own trunk below. The timer wheel's macros
+# are left out: hung below their gate, they came 166 ps after the latest
+# register, and balancing to them delayed every register by that much. The
+# step after the trunk moves their gate up the tree instead.
+set ::clock_tree_built 1
+read_top_constraints
+estimate_parasitics -placement
+set balance_step 21.0
+set sink_arrival [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+    set name [$inst getName]/CLK
+    dict set sink_arrival $name [get_property [get_pins $name] arrival_max_rise]
+  }
+}
+set top_latest [tcl::mathfunc::max {*}[dict values $sink_arrival]]
+set ordered [lsort -real -stride 2 -index 1 $sink_arrival]
+set count [expr {[llength $ordered] / 2}]
+foreach share {0.0 0.05 0.25 0.5 0.75 0.95 0.99 1.0} {
+  set at [expr {int($share * ($count - 1))}]
+  puts [format "Sink arrival at %3.0f%%: %.1f ps (%s)" [expr {100 * $share}] \
+    [lindex $ordered [expr {2 * $at + 1}]] [lindex $ordered [expr {2 * $at}]]]
+}
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {([string match BUF* $master] || [string match ICG* $master])
+        && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc latest_below {net} {
+  global sink_arrival latest_of
+  set latest -1.0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $sink_arrival $name]} {
+      set latest [expr {max($latest, [dict get $sink_arrival $name])}]
+    }
+  }
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set below [latest_below [[$inst getFirstOutput] getNet]]
+    dict set latest_of [$inst getName] $below
+    set latest [expr {max($latest, $below)}]
+  }
+  return $latest
+}
+
+proc balance_below {net ahead} {
+  global block trunk_master balance_step top_latest latest_of balance_buffers
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set latest [dict get $latest_of [$inst getName]]
+    set count 0
+    if {$latest > 0} {
+      set count [expr {max(0, int(($top_latest - $latest) / $balance_step) - $ahead)}]
+    }
+    if {$count > 0} {
+      set feed [$iterm getNet]
+      $iterm disconnect
+      lassign [$inst getLocation] x y
+      for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $trunk_master "clock_balance_buffer$balance_buffers"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block "clock_balance$balance_buffers"]
+        $feed setSigType CLOCK
+        [$buffer findITerm Y] connect $feed
+        incr balance_buffers
+      }
+      $iterm connect $feed
+    }
+    balance_below [[$inst getFirstOutput] getNet] [expr {$ahead + $count}]
+  }
+}
+
+set latest_of [dict create]
+set balance_buffers 0
+latest_below $clock_net
+balance_below $clock_net 0
+puts [format "Balance: %d buffers against a latest sink at %.1f ps" $balance_buffers $top_latest]
 global_connect
 detailed_placement
 

@@ -57,19 +57,19 @@ proc check_spine {} {
 
 # Halve a list of {item x y} along its longer side until each group holds
 # at most size items
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+proc split_groups {items size {span 1e18}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ([llength $items] == 1 || $span_x + $span_y <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set items [lsort -integer -index $axis $items]
   set half [expr {[llength $items] / 2}]
-  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size] \
-    [split_groups [lrange $items $half end] $size]]
+  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $items $half end] $size $span]]
 }
 
 proc group_centre {group} {
@@ -105,11 +105,17 @@ proc net_driver {net} {
 # rounds, and layer assignment turned them into 6,000 to 7,000 of M6
 # overflow.
 #
+# M2 and M3 keep a quarter of their tracks back for pin access, as in the
+# slice. With none kept, global routing of top-3 found no overflow, and
+# its detailed routing stopped at 31,020 violations, most of them M2 and M3
+# shorts, spacing and minimum-area errors in the spine.
+#
 # Clock nets stay on M4 and above, where the clock tree step estimates
 # them (M5's RC). On M2 to M7 they reached the slices' pins at 226 ps and
 # the top's registers at up to 611 ps, against 174 ps and 569 ps on M4 to M7.
 proc top_global_route_layers {} {
   set_routing_layers -signal M2-M8 -clock M4-M8
+  set_global_routing_layer_adjustment M2-M3 0.25
   set_global_routing_layer_adjustment M8 1.0
   lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
   set strip [ord::microns_to_dbu 1.2]
