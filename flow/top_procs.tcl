@@ -105,17 +105,16 @@ proc net_driver {net} {
 # rounds, and layer assignment turned them into 6,000 to 7,000 of M6
 # overflow.
 #
-# M2 and M3 keep a quarter of their tracks back for pin access, as in the
-# slice. With none kept, global routing of top-3 found no overflow, and
-# its detailed routing stopped at 31,020 violations, most of them M2 and M3
-# shorts, spacing and minimum-area errors in the spine.
+# M2 and M3 keep all their tracks. With a quarter of them held back for
+# pin access, as in the slice, the first global route of top-4 had not
+# finished after 50 minutes, where it takes five with all of them. The
+# spine's vertical tracks are nearly all in demand near the hub.
 #
 # Clock nets stay on M4 and above, where the clock tree step estimates
 # them (M5's RC). On M2 to M7 they reached the slices' pins at 226 ps and
 # the top's registers at up to 611 ps, against 174 ps and 569 ps on M4 to M7.
 proc top_global_route_layers {} {
   set_routing_layers -signal M2-M8 -clock M4-M8
-  set_global_routing_layer_adjustment M2-M3 0.25
   set_global_routing_layer_adjustment M8 1.0
   lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
   set strip [ord::microns_to_dbu 1.2]
