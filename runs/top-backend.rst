@@ -209,3 +209,57 @@ The spine's routing is the top's open problem. Its 5 um bins hold 88 to
 both sides, and padding the cells there (top-2) left no room for the
 tree's hold buffers. Whatever the next run does, it must finish the
 detailed route on fewer cells or more room in the spine.
+
+
+Run top-4: the slice's clock scheme at the top
+----------------------------------------------
+
+Run top-4 took the top from floorplan on slice-11's views (LEF and one
+Liberty view a corner), with the top's tree built the way the slice's is.
+In top-3 the tree builder gave each of the 338 fine clock gates a tree of
+its own, a root buffer and two leaf buffers under a gate that drove about
+13 registers within 4 um:
+
+.. code-block:: text
+
+   top-3, 4_cts.log
+   [INFO CTS-0098] Clock net "_12050__clone1"
+   [INFO CTS-0099]  Sinks 17
+   [INFO CTS-0102]  Path depth 2 - 2
+
+That was 1,014 of the top's 1,204 ``BUFx12`` clock buffers (230 um2, 4%
+of the spine), and every other branch was padded to the same depth. Fine
+gates now drive their groups of up to 12 registers within 40 um directly,
+as ``ICGx4`` gates, the tree builder skips their nets, and balance buffers
+then bring each branch to the latest register. A clone's SE pin moves to
+the nearest scan-enable leaf.
+
+The first balance went to the timer wheel's macros, which hang below their
+gate 166 ps after the latest register, and so delayed every register by
+140 ps (1,776 hold buffers). The macros are now left to the step that
+moves their gate up the tree:
+
+.. code-block:: text
+
+   tree stage (SS)               top-3       top-4
+   top registers                 560-675 ps  465-561 ps
+   slice clock pins              201 ps      208 ps
+   setup WNS after repair        -93.7 ps    -18.6 ps
+   hold buffers                  918         756
+   SLVT share                                5.3%
+
+Global routing with a quarter of the M2 and M3 tracks held back, as in
+the slice, had not finished its first route after 50 minutes, since the
+spine's vertical tracks are nearly all taken near the hub. Counted from
+the pins' positions on the placed top, 1,070 nets cross the line at
+the channel's south edge. About 260 of them are the north refetch buses over the
+slices on M7, which leaves some 810 in the spine, against 1,054 vertical
+tracks on M3, M5 and M7 across its 16.4 um, before any is taken for pin
+access or power. With every track given to it, the stage took 16 minutes:
+
+.. code-block:: text
+
+   second global route, 5_grt_timing.rpt   setup WNS   TNS     hold WNS (FF)
+   top-3                                   -53.3       -89.5   -0.2
+   top-4                                   -24.0       -24.0   +5.4
+   overflow 0, 19.0% of the routing resources used
