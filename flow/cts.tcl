@@ -64,6 +64,37 @@ proc split_groups {items size span} {
     [split_groups [lrange $items $half end] $size $span]]
 }
 
+# A clock gate that moves, and every clone, takes its SE pin from the
+# scan-enable leaf net of the scan flop nearest its new place. Left on the
+# original's net, one buffer drove a gate and all its clones across the
+# slice, and sign-off read up to 372 ps of slew at their SE pins (slice-11).
+set flop_enables {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flop_enables [list [[$inst findITerm SE] getNet] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+proc scan_enable_near {x y} {
+  global flop_enables
+  set best_distance inf
+  foreach flop $flop_enables {
+    lassign $flop net flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc move_scan_enable {gate x y} {
+  set iterm [$gate findITerm SE]
+  $iterm disconnect
+  $iterm connect [scan_enable_near $x $y]
+}
+
 # A coarse gate moves to the centre of its sinks, and the tree builder
 # makes the branch below it.
 set coarse_gates {}
@@ -81,8 +112,10 @@ foreach gate [$block getInsts] {
     }
   }
   if {[llength $xs]} {
-    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $gate setLocation $x $y
+    move_scan_enable $gate $x $y
   }
   lappend coarse_gates $gate
   puts [format "Coarse gate %s: %d sinks" [$gate getName] [llength $xs]]
@@ -119,15 +152,17 @@ foreach gate [$block getInsts] {
     # The first group keeps the original gate
     if {$copy == 0} {
       $gate setLocation $x $y
+      move_scan_enable $gate $x $y
       incr copy
       continue
     }
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$copy"]
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
-    foreach pin {CLK ENA SE} {
+    foreach pin {CLK ENA} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    [$clone findITerm SE] connect [scan_enable_near $x $y]
     set net [odb::dbNet_create $block "[$gated_net getName]_clone$copy"]
     [$clone findITerm GCLK] connect $net
     foreach item $group {

@@ -74,3 +74,86 @@ The finished database from the corrected ECO was checked again with
 So the slice's one real miss at sign-off is the slew at the clock gates'
 SE pins; the others in the whole run were the ECO's own doing or pending
 rows with nothing left under them.
+
+Scan-enable ECO on slice-11
+---------------------------
+
+The SE pins at fault belong to cloned clock gates. Each clone took its SE
+pin from its original's net, and the repair after cloning split those nets
+into about 20 nets of 65 to 100 gates, each driven by one BUFx12f to BUFx24
+with gates up to 70 um away. On slice-11's routed database, extracted,
+the flow's slow corner read 264 of the 1,339 clock gate SE pins above
+256 ps, the worst at ``_69470__clone31/SE`` with 375.2 ps.
+
+An ECO stage between detailed routing and the timing ECO was tried. It
+extracted in a session of its own and moved every clock gate SE pin above
+80% of the 320 ps limit to the scan-enable leaf net of the nearest scan
+flop. A leaf net took at most four gates, and only while its worst slew
+was under 160 ps. No cell was added or moved. The wires of the changed
+nets were destroyed and routed again incrementally. On slice-11 it moved
+all 264 pins, each to a leaf net 0.2 to 6.2 um away, and changed 115 nets.
+
+``flow/cts.tcl`` now connects the SE pin of every clone, and of every gate
+that it moves, to the leaf net of the nearest scan flop. Run on slice-11's
+scan database, the clock tree stage put all 1,032 clones on leaf nets, and
+the worst clock gate SE slew on placement parasitics fell from 252.2 ps to
+154.8 ps. The stage's other results were unchanged within noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree stage
+     - slice-11
+     - corrected SE connections
+   * - clones on scan-enable leaf nets
+     - 48 of 1,032
+     - 1,032 of 1,032
+   * - worst clock gate SE slew (placement)
+     - 252.2 ps
+     - 154.8 ps
+   * - buffers from repair after cloning
+     - 337 in 86 nets
+     - 322 in 81 nets
+   * - hold buffers
+     - 2,930
+     - 2,931
+   * - worst setup, hold slack
+     - -2.3, +5.0 ps
+     - -2.2, +5.3 ps
+
+The incremental detailed route did not converge, so the timing ECO,
+finish, GDS and sign-off were not run on its result, and the stage is not
+part of the flow. The sign-off figures of the SE pins are still
+slice-11's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pins over 320 ps
+     - worst
+   * - SS
+     - 38
+     - 349.0 ps
+   * - TT
+     - 51
+     - 355.8 ps
+   * - FF
+     - 62
+     - 372.4 ps
+
+The router's first pass covers the whole die even for 115 nets (about 30
+minutes on five threads) and ended at 928 violations. It then stopped with
+DRT-1231 on ``head_flat\[456\]$_SDFF_PP1_/SE``, a pin of
+``scan_enable_leaf_net25``, which the ECO had not touched. With that net's
+wire destroyed as well, the route started again in the same session and
+ran all 64 passes without removing one of the 928 violations (381 shorts,
+245 end-of-line keep-outs, 223 spacing errors), most of them against
+``VDD``, ``VSS`` and the clock tree's root nets, which the router does not
+rip up. A first try that also moved pins farther than 50 um from their
+driver (405 pins, 192 nets) stopped on the same pin after 1,628 violations.
+
+The fix therefore stands in the clock tree stage only, for the next slice
+run. Its effect after routing is not measured: routing raised slice-11's
+worst SE slew by about half, from 252 to 375 ps, which would put the
+corrected stage's 154.8 ps near 230 ps.
