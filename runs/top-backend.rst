@@ -263,3 +263,30 @@ access or power. With every track given to it, the stage took 16 minutes:
    top-3                                   -53.3       -89.5   -0.2
    top-4                                   -24.0       -24.0   +5.4
    overflow 0, 19.0% of the routing resources used
+
+Detailed routing of top-4 ran on ten threads, with the slice's scan-enable
+ECO on five beside it, and wrote a database after every pass:
+
+.. code-block:: text
+
+   pass   violations   minutes
+   0      22,063       23
+   1      11,969       31
+   2      11,402       18
+   3       7,331       28
+   4      about 5,400  25     (the router was stopped here)
+
+Top-3's first pass had left 31,020 and its second had not reached a third
+of the die in 40 minutes. The violations fall by a third a pass from the
+third on, which at 25 minutes a pass would take another three to four
+hours, so the fifth pass's database (``drt_iter4.odb``) went on through
+the ECO, finish and GDS stages for the sign-off run. The remaining
+violations are M3 shorts and spacing and M2 to M4 end-of-line keep-outs,
+as in top-3. Sign-off's routing check counted 6,590 on the finished
+database: 4,918 in the spine, 3,403 of them in the 40 um level with the
+channel where the slices' buses meet the hub, and 1,573 at the west edge's
+ingress pins.
+
+The timing ECO (swaps only) took the flow's extracted setup from -86.1 ps
+to +4.2 ps and moved 346 drivers to SLVT for slew, leaving 7.3% of the
+top's cells SLVT.
