@@ -307,7 +307,18 @@ the west channel. Ingress pins therefore sit at the band openings
 (``in0_*`` and ``in1_*`` north, ``in2_*`` and ``in3_*`` south) together with
 the credit lanes of the slices on that side, and the event link sits at the
 channel opening. A 20 um band opening holds 416 M4 and 312 M6 pin slots, 728
-in all, against 422 ingress and 86 credit pins. Refetch and register ring
+in all, against 422 ingress and 86 credit pins.
+
+The spine's own limit is its vertical tracks. Across 16.416 um it holds
+456 M3, 342 M5 and 256 M7 tracks, 1,054 in all, before power straps and
+pin access take their share. Every net between the north slices' spine
+pins and the hub crosses the spine just north of the channel, and so does
+every net between the south slices and the hub on the other side. On the
+placed top some 810 nets cross there, so the hub's 40 um is routed at
+close to its capacity, and that is where the top's detailed routing leaves
+its last violations (run top-4). The width follows from the 53% rule and
+is fixed, so what would relieve it is fewer nets across that line, for
+example no top register driving the slices' unread ``reg_wdata`` inputs. Refetch and register ring
 pins are on the south edge, with the clocks, resets and scan pins at the
 spine. The refetch buses of the north slices run south over the slices on
 M7.
@@ -503,9 +514,10 @@ idle/full edges, a slice    91.3%             1.0%
 ==========================  ================  ================
 
 Leakage counts in idle power, so RVT is the base Vt. The
-clock tree's buffers and gates are SLVT, which brings a slice's insertion
-delay within its 330 ps budget (about 500 ps in RVT), and no other cell is
-LVT or SLVT (SLVT at most 28% of cells).
+clock tree's buffers and gates are SLVT, which took a slice's insertion
+delay from about 500 ps in RVT to 413 ps (slice-11), still over its 330 ps
+budget, and no other cell is LVT or SLVT except those that the timing ECO
+swaps (SLVT at most 28% of cells).
 
 Scan uses ASAP7's SDFH flops, swapped in by an ODB script because
 ``scan_replace`` fails on ASAP7, and clock gates with their test enable on
