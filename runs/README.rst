@@ -290,3 +290,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 31,020 after pass 0
      - 21,106
      - slice-10b's views; pass 1 of routing too slow for the session
+   * - top-4
+     - rtb_top
+     - GDS of the fifth detailed-routing pass, swap ECO, whole sign-off run
+     - -6.7 at sign-off
+     - -17.1
+     - -5.1 at sign-off
+     - 0
+     - 6,590 at sign-off (about 5,400 after pass 4)
+     - 23,379
+     - slice-11's views, fine gates without leaf buffers; 756 hold buffers at the tree stage
