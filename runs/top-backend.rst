@@ -290,3 +290,42 @@ ingress pins.
 The timing ECO (swaps only) took the flow's extracted setup from -86.1 ps
 to +4.2 ps and moved 346 drivers to SLVT for slew, leaving 7.3% of the
 top's cells SLVT.
+
+The whole sign-off run on it (``signoff run signoff/rtb_top.toml -j 9
+--record``, 71 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtb_top (not signed off): 21 passed; failed: macros, record;
+   open: routing, drc, lvs, slack, clocks, electrical, levels
+
+``macros`` and ``record`` failed only on their pending rows, which had
+nothing left under them and are removed: the slice views match the LEF
+the layout was made with, and the run wrote the top's figures to
+``runs/signoff.csv``. Crossings, placement, grid, structure, design,
+equivalence, parasitics, corners, constraints, IR drop, power, the bench,
+coverage, gate-level simulation, the RTL check and the mutant draw (29 of
+30 and 20 of 20) pass. The open items are those of the unfinished routing:
+
+.. code-block:: text
+
+   check        top-3 (pass 0)                      top-4 (pass 4)
+   routing      37,952 markers                      6,590 markers
+   lvs          1,205 shorts                        180 shorts
+   drc          not finished                        483 markers in 15 rules
+   slack        -986 ps setup (constraints),        -6.7 ps setup, 4 endpoints;
+                -2.2 ps hold                        -5.1 ps hold, 10 endpoints
+   clocks       port skew 80.6 ps, TT slew 321.6    TT slew 222.5 ps, 22 pins
+   electrical   299 slew pins, worst 523.7 ps       299 slew pins, worst 514.2 ps
+
+The slew misses are output ports at the channel openings, driven from hub
+registers across the channel with no buffer, and the SE pins of the timer
+wheel's restart-gate clones: the original gate's SE hangs on a buffer
+that repair put into the scan-enable tree (``wire8322``), not on a leaf,
+so the tree stage left the clones on that net instead of moving them to a
+nearby leaf. ``make
+own-checks`` on the same outputs with slice-11: the 18 scan chains shift,
+idle power is 9.41% of full load, SLVT 4.89% of cells, skew across levels
+87.3 ps at SS (113.2 ps at FF, over 100), insertion 617.4 ps at the
+slices' registers (over 595), flat hold +1.5 ps and flat setup -26.8 ps on
+``in1_tvalid`` into ``u_slice1``'s clock gates.
