@@ -87,8 +87,9 @@ if {[llength $coarse_gates] == 0} {
 # Fine gates are cloned, one copy for each group of up to 12 registers
 # within 40 um, each copy beside its group, as in the slice. A copy takes
 # its scan enable from the nearest leaf of the scan-enable tree: on the
-# original's leaf, the copies of one gate spread that net across the
-# spine, and the slice's copies broke the slew limit that way.
+# original's net, the copies of one gate spread that net across the spine.
+# In top-4 the copies of a gate whose SE sat on a repair buffer rather
+# than a leaf stayed on it, and reached 430 ps of slew at FF.
 set scan_enable_leaves {}
 foreach inst [$block getInsts] {
   if {[string match scan_enable_leaf* [$inst getName]]} {
@@ -139,9 +140,7 @@ foreach gate [$block getInsts] {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     set scan_enable_net [nearest_scan_enable $x $y]
-    set scan_enable_driver [net_driver [[$gate findITerm SE] getNet]]
-    if {$scan_enable_net ne "" && $scan_enable_driver ne "NULL"
-        && [string match scan_enable_leaf* [$scan_enable_driver getName]]} {
+    if {$scan_enable_net ne ""} {
       [$clone findITerm SE] disconnect
       [$clone findITerm SE] connect $scan_enable_net
     }
