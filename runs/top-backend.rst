@@ -329,3 +329,54 @@ idle power is 9.41% of full load, SLVT 4.89% of cells, skew across levels
 87.3 ps at SS (113.2 ps at FF, over 100), insertion 617.4 ps at the
 slices' registers (over 595), flat hold +1.5 ps and flat setup -26.8 ps on
 ``in1_tvalid`` into ``u_slice1``'s clock gates.
+
+
+Spine crossings on top-4's placement
+------------------------------------
+
+``scripts/spine_crossings.tcl`` (a report, not a check) was run on
+top-4's placed database (``3_place.odb``, 7 s). It counts the nets whose
+pins all lie in the spine (within 3 um of the gap between the west and east
+slices) and, for each height in 2 um steps, the nets with pins both above
+and below it, each of which needs a vertical wire there on M3, M5 or M7.
+At the two channel edges it groups the nets by the register, port or slice
+pin that drives them and the one they reach, traced through up to six
+gates. The spine runs from x 135.756 to 152.172 um and the channel from
+y 180.696 to 190.704 um.
+
+.. code-block:: text
+
+   nets wholly in the spine                      15,191
+   crossings, y 160 to 210 um                    660 to 756 (756 at y 172)
+   at the channel's south edge                   709
+   at the channel's north edge                   about 721
+
+   south edge, by source and sink
+   u_dispatch.in_data -> slices' s_ev_data       172  (event word to both pairs)
+   u_egress.half_beat -> eg_tdata, tuser, tkeep  128 + 51 + 16
+   timer wheel (cmp_pair, dec_pair, restart)     60 to 120
+   u_regs.slice_index -> cresp_rdata             40
+   s_reg_wdata -> slices' reg_wdata              32
+   scan                                          16
+
+Most of the crossings follow from the architecture: the 174-bit event
+word goes to the dispatch registers of both slice pairs, and the egress
+merge takes a half beat from each pair. The egress output registers lie
+from y 157 to 219 um (median 184), with the south pairs' half beats at
+96 to 185 um and the north pairs' at 212 to 272 um, so the merge straddles
+the channel; since one half beat (208 wires) must cross each edge however
+the merge is placed, keeping the final stage next to the channel would save
+some 30 to 50 crossings at the north edge, not more. The timer wheel's
+macros stand at both ends of the spine (y 32 to 74 and 296 to 338 um),
+which sends its compare and restart nets the whole length of the hub.
+The 32 ``reg_wdata`` nets reach slice inputs that the slice never reads;
+they are a candidate to leave unconnected at the top, which is an RTL
+change not yet made.
+
+Against that demand the spine's 16.4 um offer 1,054 vertical tracks
+(M3 456, M5 342, M7 256), less the M5 straps (0.12 um at a 5.4 um pitch),
+the M7 straps (0.544 um at 10.8 um) and the M2 to M5 via stacks under
+them; M8 and up are outside the routing layers. The placed density of the
+spine is 50 to 65% from y 70 to 290 um. So the spine is near its vertical
+capacity at the channel whatever the placement, which matches where
+top-4's detailed route kept its violations.
