@@ -26,8 +26,11 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -allo
 # An incremental route of the moved cells' nets took detours of up to
 # 400 um through the bands and over the slices (the timer wheel's macro
 # clock came 250 ps late, two egress paths missed by 374 ps).
+# A 20% slew margin, as in the slice: in top-4 the global route's
+# estimate kept the output ports at the channel openings under 320 ps, and
+# the extracted sign-off found 299 pins over it (worst 514 ps).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -57,7 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 set fixed {}
