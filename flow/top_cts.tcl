@@ -27,6 +27,10 @@ set clock_net [[$block findBTerm clk] getNet]
 # its registers directly (see below), so it is an ICGx4.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_SL]
+# The slices' own trunk is BUFx16f: on top-5's global route its six
+# buffers as BUFx12 reached the slices' clock pins at 188 to 193 ps at SS,
+# as BUFx16f at 172 to 179 ps, and as BUFx24 at 188 to 194 ps.
+set slice_trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set coarse_gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
 set fine_gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}]
@@ -409,14 +413,14 @@ set sum_y 0
 foreach iterm $slice_clock_pins {
   incr sum_y [lindex [iterm_centre $iterm] 1]
 }
-set trunk_width [$trunk_master getWidth]
+set trunk_width [$slice_trunk_master getWidth]
 set trunk_sites [list \
   [list [expr {min(max($pin_x, $spine_x0), $spine_x1 - $trunk_width)}] $spine_y0] \
   [list [expr {($spine_x0 + $spine_x1 - $trunk_width) / 2}] [expr {$sum_y / [llength $slice_clock_pins]}]]]
 set net $clock_net
 set index 0
 foreach site $trunk_sites {
-  set buffer [odb::dbInst_create $block $trunk_master "slice_clock_buffer$index"]
+  set buffer [odb::dbInst_create $block $slice_trunk_master "slice_clock_buffer$index"]
   $buffer setLocation {*}$site
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -428,7 +432,7 @@ foreach site $trunk_sites {
 foreach iterm $slice_clock_pins {
   lassign [iterm_centre $iterm] x y
   set x [expr {min(max($x, $spine_x0), $spine_x1 - $trunk_width)}]
-  set buffer [odb::dbInst_create $block $trunk_master "slice_clock_buffer$index"]
+  set buffer [odb::dbInst_create $block $slice_trunk_master "slice_clock_buffer$index"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
