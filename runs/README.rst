@@ -280,6 +280,16 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (router); see the sign-off record
      - 54,272
      - macros off the row rails, register-file straps, gate groups of 12, refetch budget 800 ps; skew 72.8 ps, insertion 413 ps
+   * - slice-12
+     - rtb_slice
+     - GDS and a whole sign-off run: SIGNOFF PASS
+     - +0.9 at sign-off
+     - 0
+     - +7.1 at sign-off (FF)
+     - 0
+     - 0 (router); 0 on the deck's sampled windows
+     - 50,665
+     - clones' SE pins on scan-enable leaf nets; electrical passes (see the third sign-off record)
    * - top-3
      - rtb_top
      - GDS of the first detailed-routing pass; sign-off run stopped

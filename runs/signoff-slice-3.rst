@@ -1,0 +1,96 @@
+Third whole sign-off run of the slice
+=====================================
+
+Run slice-12 rebuilt the slice from synthesis with ``make slice-gds
+slice-scan-sim`` and ``make slice-abstract`` at the flow's pinned thread
+counts (8 a stage, 12 for detailed routing), on the clock tree stage that
+takes every clone's SE pin from the nearest scan flop's leaf net (see the
+second run's record, "Scan-enable ECO on slice-11"). Nothing else in the
+slice's sources changed since slice-11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-11
+     - slice-12
+   * - clock tree: clones, buffers from repair
+     - 1,032 clones; 337 buffers in 86 nets
+     - 1,032 clones, all on leaf nets; 322 buffers in 81 nets
+   * - global route: overflow, setup, hold
+     - 0; -47.9 ps; -3.1 ps
+     - 0; -49.3 ps; +4.3 ps
+   * - detailed route
+     - 0 violations
+     - 0 violations after 8 passes (19,544, 2,841, 1,921, 64, 5, 4, 4, 0),
+       1,830 s
+   * - timing ECO (swaps only, extracted)
+     - setup +1.2 ps, hold +2.6 ps
+     - setup -52.3 to +0.9 ps, hold +7.1 ps; 2,415 of 50,406 cells
+       SLVT (4.8%)
+   * - scan shift simulation
+     - 4 chains pass
+     - 4 chains pass (2,769 to 2,770 flops each)
+
+The stage times on this machine were 55 s (scan), 114 s (clock tree),
+340 s (global route), 1,830 s (detailed route, peak 23 GB), 71 s (ECO)
+and 12 s (finish).
+
+The first whole sign-off run (``signoff run signoff/rtb_slice.toml -j 8
+--record``, 2,588 s) ended ``SIGNOFF FAIL rtb_slice`` with 26 checks
+passed and one failed: ``electrical`` passed all 13 of its measured items
+and failed only on its pending row, under which nothing failed any more.
+The SE-pin slew misses of slice-11 (38 pins at SS, worst 372.4 ps at FF)
+are gone. The row was removed and the whole run repeated.
+
+The repeated run (``signoff run signoff/rtb_slice.toml -j 7 --record``,
+about 2,700 s) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtb_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+This is the first level signed off. Its figures (from the run's
+``report.json``, also in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-12
+   * - setup slack, functional, SS / TT / FF
+     - +0.9 / +92.1 / +137.8 ps
+   * - hold slack, functional, SS / TT / FF
+     - +23.3 / +15.3 / +7.1 ps
+   * - setup slack, shift, SS
+     - +5,501.8 ps
+   * - clock arrival at SS, skew, port skew
+     - 356.0 ps, 70.0 ps, 34.9 ps
+   * - clock slew
+     - 56.08 ps (limit 60)
+   * - power on the workload window, TT
+     - 56.1 mW (clock 12.4 mW, macros 38.2 mW)
+   * - static IR drop
+     - 0.775% (5.4 mV)
+   * - placed cells, utilization
+     - 50,665; 63.0% of the core
+   * - wire length
+     - 446,446 um (M3 181,739 um)
+   * - router violations, sampled DRC
+     - 0; 0 on the 48 windows drawn
+   * - coverage: lines, branches
+     - 99.0%, 98.4%
+   * - mutants caught: all, control
+     - 90% (survivors 8, 11, 15), 95% (survivor 97)
+
+The deck's DRC ran on 48 of the die's 238 windows (its sampling, with
+``--seed`` for other draws) and counted 20,345 markers in 14 rules that the
+kit's own stock blocks also break, which it does not judge. The power,
+IR-drop and macro timing figures rest on the kit's typical-only SRAM
+views and are estimates. The mutant survivors are those of slice-11 and
+are argued in ``signoff/pending`` (mutant_survivors), not proved.
+
+The views for the top (``make slice-abstract``: the LEF, then one
+Liberty view per corner, each in a session of its own) were written from
+this database.
