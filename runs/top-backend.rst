@@ -380,3 +380,86 @@ them; M8 and up are outside the routing layers. The placed density of the
 spine is 50 to 65% from y 70 to 290 um. So the spine is near its vertical
 capacity at the channel whatever the placement, which matches where
 top-4's detailed route kept its violations.
+
+
+Run top-5: the top on the signed-off slice's views
+--------------------------------------------------
+
+Run top-5 took the top from floorplan with ``make top-gds`` on slice-12's
+views (the signed-off slice; LEF and one Liberty view a corner), with the
+top's tree taking every clone's SE pin from the nearest scan-enable leaf,
+the slices' clock trunk on BUFx16f, and the global-route repair keeping a
+20% slew margin. A trial on views of slice-12's tree-stage database, with
+the trunk still on BUFx12, was stopped in its second pass (pass 0: 23,274
+violations).
+
+.. code-block:: text
+
+   stage (flow's own reports)          setup WNS (SS)   hold WNS (FF)
+   tree, after repair                  -10.7 ps         +7.1 ps      698 hold buffers
+   second global route                 -56.0 ps         -3.0 ps
+   repair on that route                -50.1 ps         +9.6 ps      overflow 0
+   ECO on pass 8 (extracted)           -45.4 -> +12.8   -9.5 -> -11.8 ps
+   SLVT share of the top               7.2% of 19,222 cells after the ECO
+
+The BUFx16f trunk reached the slices' clock pins at 157 to 161 ps on the
+global route (about 190 ps with BUFx12 on the same route), and the slices'
+registers at 529 to 532 ps, against the 595 ps insertion limit. It cost
+slack on the east ingress valid: ``in1_tvalid`` to ``u_slice1/in_tvalid``
+is the worst path after the global route at -50.1 ps, four repeaters over
+280 um of the north band (one of them 113.6 ps on a single hop between two
+repeater windows). The ECO's swaps closed it.
+
+Detailed routing ran on eight threads beside the slice's sign-off run:
+
+.. code-block:: text
+
+   pass        0       1       2       3      4      5      6      7      8
+   violations  23,086  12,558  11,483  7,643  6,875  6,613  6,509  6,357  6,167
+   about 11 to 14 minutes a pass
+
+From the fourth pass on it removed only 100 to 250 violations a pass, so
+it was stopped after pass 8 and ``drt_iter8.odb`` went on through the ECO,
+finish and GDS stages (``flow/eco.tcl``, ``flow/top_finish.tcl``,
+``flow/top_gds.py``, run by hand with the same settings as ``make``).
+The router's own report after pass 8, sorted by place:
+
+.. code-block:: text
+
+   markers  where
+   3,235    the hub at the channel, y 165 to 200 um, across the spine's width
+   1,463    the east slices' spine pins beside the timer wheel's macros
+   1,154    the west edge's pins in the bands (ingress and credit lanes)
+     123    the west edge's pins in the channel (event link)
+      99    the east edge's pins (egress)
+      93    elsewhere
+   by type: end-of-line keep-out 1,951, short 1,847, spacing 1,249,
+   end-of-line spacing 622, cut spacing 457
+
+Two of these groups are placement faults rather than congestion, and
+they did not shrink from pass 4 to pass 8:
+
+* The wheel's macros stand against the spine's east edge, 10 nm from the
+  east slices' spine pins (M4, four tracks apart), so the router must drop
+  a via onto each pin beside the macro's M4 blockage. 1,474 markers at
+  pass 4 and 1,463 at pass 8 sit on those pins (``s_ev_data``,
+  ``s_rpl_user``, ``s_tmr_pair``).
+* At the west edge the pin placer packed the ports of each band into
+  solid runs on every track: 220 M4 pins 48 nm apart and 288 M6 pins
+  64 nm apart in the north band, 308 and 200 in the south band, each pin
+  84 nm long. The markers lie within 1.2 um of the edge.
+
+The hub at the channel is the congestion of the spine crossing report
+above: 75 to 93% of the area of each 2 um of spine between y 150 and
+214 um is taken by cells after the global route, where some 700 nets
+cross.
+
+The output ports far from their registers keep their slew misses: on the
+global route's parasitics, after the repair with its margin, the ports
+``ev_credit_data[113]``, ``eg_tdata[37]`` and ``eg_tdata[109]`` see 383 to
+421 ps from an ``INVx2`` whose own output slew is about 250 ps, and
+``scan_out[3]`` 328 ps. The repair left these nets unbuffered although
+it saw them over the limit; why was not established (the driver's own
+slew is under the limit, and the channel and bands take cells only in
+their repeater windows). A buffer placed for each such port is the next
+fix, not yet written.
