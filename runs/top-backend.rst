@@ -463,3 +463,41 @@ it saw them over the limit; why was not established (the driver's own
 slew is under the limit, and the channel and bands take cells only in
 their repeater windows). A buffer placed for each such port is the next
 fix, not yet written.
+
+The whole sign-off run on top-5's finished database (``signoff run
+signoff/rtb_top.toml -j 8 --record``, 2,888 s beside the trial below)
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtb_top (not signed off): 21 passed; failed: ir, levels;
+   open: routing, drc, lvs, slack, clocks, electrical
+
+.. code-block:: text
+
+   check        top-4 (pass 4, slice-11)           top-5 (pass 8, slice-12)
+   routing      6,590 markers                      6,095 markers
+   lvs          180 shorts                         144 shorts
+   drc          483 markers in 15 rules            474 markers (M4.S.2 120, M5.S.2 96)
+   slack        setup -6.7 ps, hold -5.1 ps        setup +10.7 ps; hold -10.8 ps at FF
+                                                   (ev_data[9], 5 endpoints)
+   clocks       TT slew 222.5 ps, 22 pins          TT slew 219.5 ps, 19 pins
+   electrical   299 slew pins, worst 514.2 ps      290 slew pins, worst 514.9 ps
+   ir           pass (12.2 mW analysed)            2.78% VDD, 2.54% VSS (237.3 mW)
+   levels       open (slice run failed)            passes; failed only on its
+                                                   pending row, since removed
+
+``levels`` now passes: the slices are views of a signed-off run. With
+that, sign-off's power and drop analysis takes in the slices' power
+(227.0 mW of the 237.3 mW is in the slices and the wheel's macros), and
+the drop from the top's M9 pins to the slices' cells is 19.5 mV, worst
+inside ``u_slice2``. The slice's own grid accounts for 0.775% of it in
+the slice's run, so the top's M7 to M9 mesh takes about 2%. The clock slew
+misses are two leaf nets of the ungated register tree; the builder's
+level-3 buffer of one of them stands at y 68 um and drives 13 registers
+at y 150 to 222 um. Setup is met at sign-off; hold misses by 10.8 ps on
+five event-link inputs to the dispatch registers, which a swap-only ECO
+cannot mend. Crossings, placement, grid, structure, design, equivalence,
+parasitics, corners, constraints, the bench, coverage (98.0% of lines,
+97.6% of branches), gate-level simulation, the RTL check, macros, power,
+goals and the mutant draw (29 of 30, control 20 of 20) pass.
