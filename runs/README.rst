@@ -310,3 +310,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 6,590 at sign-off (about 5,400 after pass 4)
      - 23,379
      - slice-11's views, fine gates without leaf buffers; 756 hold buffers at the tree stage
+   * - top-5
+     - rtb_top
+     - GDS of detailed-routing pass 8, swap ECO, whole sign-off run
+     - +10.7 at sign-off
+     - 0
+     - -10.8 at sign-off (FF)
+     - 0
+     - 6,095 at sign-off (6,167 after pass 8)
+     - 19,269
+     - slice-12's views (signed off), BUFx16f slice trunk; routing stalled; levels passes, IR drop 2.78%
