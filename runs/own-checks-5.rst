@@ -13,6 +13,11 @@ the final netlists and stand as they are.
    * - check
      - result
      - figure (top-4 with slice-11 in brackets)
+   * - scan shift, 18 top chains through the slices
+     - pass
+     - chains 0 to 15 of 2,769 to 2,770 flops, chain 16 of 4,365, chain 17
+       of 162 (``ring_clk``), 256 bits shifted through each (Icarus, about
+       an hour)
    * - flat setup, SS
      - fail
      - -9.5 ps, TNS -15.3 ps, ``in3_tvalid`` to the ENA pin of one of
@@ -51,3 +56,9 @@ the final netlists and stand as they are.
      - pass
      - 10.12% of full load (8.354 of 82.537 mW), limit 15%; 100.0% of
        registers annotated from the RTL simulation
+
+``make own-checks`` therefore ended ``own-checks FAIL: flat_timing
+clock_tree utilization_rtb_top``; each miss stands in ``signoff/pending``.
+The slice's clock trunk at the top is now BUFx16f, which reaches the
+slices' clock pins in about 160 ps (global route) and is what brought
+insertion and skew across levels within their limits.
