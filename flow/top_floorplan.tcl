@@ -208,14 +208,19 @@ foreach {name x y orient} [list \
   }
 }
 
-# Timer wheel macros against the spine's east edge with their pins facing
+# Timer wheel macros near the spine's east edge with their pins facing
 # west into the logic, one near each end of the spine, clear of the hub.
 # With the macros beside the hub, half the spine's width was lost there and
 # global routing overflowed around them. Each stands on a row boundary with
 # its M4 pins on track.
 set ram_halo 2.0
 set ram_end_margin 12.0
-set ram_x [snap_down [expr {$spine_x1 - $ram_width}] $site_width]
+# The macros stand 2 um clear of the east slices' spine pins. Placed
+# against the edge, 10 nm from those M4 pins, they left the router about
+# 1,470 violations on the pins beside them from pass 4 to pass 8
+# (run top-5); 2 um clear, a trial had 1 there after five passes.
+set ram_gap 2.0
+set ram_x [snap_down [expr {$spine_x1 - $ram_gap - $ram_width}] $site_width]
 set keepouts {}
 set rams {}
 foreach inst [$block getInsts] {
@@ -406,6 +411,11 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no pin group"
   }
 }
+# Pins 0.4 um long, so that the router can reach each along its length:
+# the placer packs the band's ports on every M4 and M6 track, and with
+# 84 nm pins top-5 kept 1,389 violations at the west band pins after five
+# passes, the trial with 0.4 um pins 1,171.
+set_pin_length -hor_length 0.4 -ver_length 0.4
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
   -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
 

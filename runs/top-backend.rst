@@ -501,3 +501,45 @@ cannot mend. Crossings, placement, grid, structure, design, equivalence,
 parasitics, corners, constraints, the bench, coverage (98.0% of lines,
 97.6% of branches), gate-level simulation, the RTL check, macros, power,
 goals and the mutant draw (29 of 30, control 20 of 20) pass.
+
+
+Trial top-6: the wheel's macros off the slices' pins, longer top pins
+---------------------------------------------------------------------
+
+Trial top-6 repeated top-5 from floorplan on the same synthesis netlist
+and slice-12's views with two floorplan changes: the timer wheel's macros
+stand 2 um clear of the spine's east edge (x 141.804 um instead of
+143.802 um), and the top's pins are 0.4 um long instead of 84 nm. Its
+stages ran on seven threads and its detailed routing on eight (top-5 ran
+on eight throughout); the routing was restarted once from the global
+route's database. It was judged at pass 4 against top-5's report at the
+same pass:
+
+.. code-block:: text
+
+   router's report after pass 4                     top-5    top-6
+   east slices' pins beside the wheel's macros       1,474        1
+   west edge pins in the bands                       1,389    1,171
+   west edge pins in the channel                       159      100
+   east edge pins                                      107       53
+   the hub level with the channel, y 165-200 um      3,582    4,967
+   elsewhere                                           164      151
+   total                                             6,875    6,443
+
+   passes 0 to 4     top-5: 23,086  12,558  11,483  7,643  6,875
+                     top-6: 22,124  12,117  11,509  7,128  6,443
+
+The gap removes the macro cluster outright, and the longer pins take
+about a sixth off the band pins. The hub at the channel got worse by
+1,385. Its cells there take 79.7% of the area between y 164 and 200 um
+after the global route, against 78.3% in top-5 (the macros' gap takes
+cell area from the spine's ends), and the router also moves its effort
+between regions from pass to pass, so this one trial does not separate
+the two causes. Both floorplan changes are now in the flow
+(``flow/top_floorplan.tcl``); the trial did not go on to GDS or sign-off.
+
+The hub is therefore what stands between the top and a clean route: at
+53% starting utilization the 16.4 um spine is over 75% full of cells
+where some 700 nets cross it, and with M7 as the top routing layer there
+is nowhere else for those nets to go. Three full attempts (top-3, top-4,
+top-5) have missed routing closure for this reason.
