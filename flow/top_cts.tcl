@@ -27,9 +27,11 @@ set clock_net [[$block findBTerm clk] getNet]
 # its registers directly (see below), so it is an ICGx4.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_SL]
-# The slices' own trunk is BUFx16f: on top-5's global route its six
-# buffers as BUFx12 reached the slices' clock pins at 188 to 193 ps at SS,
-# as BUFx16f at 172 to 179 ps, and as BUFx24 at 188 to 194 ps.
+# The slices' own trunk is BUFx16f. On a first global route of top-5,
+# made before this change and then discarded, its six buffers as BUFx12
+# reached the slices' clock pins at 188 to 193 ps at SS, as BUFx16f at
+# 172 to 179 ps, and as BUFx24 at 188 to 194 ps. Top-5 itself, with
+# BUFx16f, had insertion at 579.4 ps against the 595 ps limit.
 set slice_trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set coarse_gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
 set fine_gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
