@@ -217,6 +217,50 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_dont_use [get_lib_cells $clock_buffers]
 
+# Leaf buffers far from their loads. The builder's tree is drawn for a
+# square and the spine is 16 um by 331 um: in top-5 one leaf buffer of the
+# ungated register tree stood at y 68 um and drove 13 registers at y 150
+# to 222 um, and sign-off found 219.5 ps of clock slew at TT on them (limit
+# 60). A tree buffer whose loads are all registers, gates or macros, and
+# whose loads' centre lies more than 20 um from it, moves to that centre.
+# The balance step below then measures the new arrivals.
+lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+set leaf_reach [ord::microns_to_dbu 20.0]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lappend loads [concat [list $iterm] [iterm_centre $iterm]]
+  }
+  if {!$leaf || [llength $loads] == 0} {
+    continue
+  }
+  lassign [group_centre $loads] x y
+  lassign [iterm_centre [$inst getFirstOutput]] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach} {
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {min(max($x - $width / 2, $spine_x0), $spine_x1 - $width)}] \
+      [expr {min(max($y, $spine_y0), $spine_y1 - [[$inst getMaster] getHeight])}]
+    incr moved_leaves
+  }
+}
+puts "Leaf buffers moved to their loads' centre: $moved_leaves"
+
 # Leaf buffers of each branch that drives registers directly, by the
 # branch's source: the clock port or a coarse gate
 set source_of [dict create [$clock_net getName] port]

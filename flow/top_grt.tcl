@@ -29,10 +29,14 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -allo
 # A 20% slew margin, as in the slice: in top-4 the global route's
 # estimate kept the output ports at the channel openings under 320 ps, and
 # the extracted sign-off found 299 pins over it (worst 514 ps).
+# Hold margin 25 ps. With 10 ps, top-5 had +9.6 ps of hold at FF here and
+# -10.8 ps at sign-off on the routed, extracted top (ev_data[9] to the
+# dispatch register), and the ECO only swaps cells.
+set hold_margin 25
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 
@@ -62,7 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set fixed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

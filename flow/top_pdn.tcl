@@ -11,17 +11,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 straps: VDD at 2.0 um and VSS 2.7 um after it, in each 10.8 um
+set m7_offset 2.0
+set m7_spacing [expr {10.8 / 4 - 0.544}]
+set m6_m7_cut_pitch {0.34 0.08}
+
 # Standard cell rails and straps, as in the slices, then M7 to M9. The M7
-# straps cross every slice. Each net's M8 and M9 straps repeat every 25 um,
-# half the bump pitch, so that every bump can sit on a strap.
+# straps cross every slice. M8 and M9 carry no signals (M7 is the top's
+# highest routing layer), so each net's straps there repeat every 12.5 um.
+# With them every 25 um and the M7 straps every 10.8 um, top-5's sign-off
+# drop was 2.78% (limit 2%), most of it where each slice's current leaves
+# the top's grid, through the M7 straps and M6 vias over the slice's middle.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch 10.8 -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,14 +37,27 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Above M6 the stock via arrays break the cut rules, so these connections
 # get their own cut pitch: V6 cuts need 45 nm between them (the stock array
 # leaves 34 nm), and V8 arrays need a 114 nm pitch.
-set m6_m7_cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: their M6 straps meet the M7 straps that cross them
-define_pdn_grid -name slices -macro -cells rtb_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+# Slices: their M6 straps meet the M7 straps that cross them. Over the
+# slices each net's M7 straps repeat every 5.4 um, VDD and VSS alternating
+# every 2.7 um in line with the core grid's, which keeps 10.8 um in the
+# spine, bands and channels, since the spine's M7 tracks carry the hub's
+# crossings. A macro grid replaces the core grid's straps over its
+# instances and draws its own from each instance's west edge, so the west
+# and east slices each get their own offset.
+foreach {side names} [list west {u_slice0 u_slice2} east {u_slice1 u_slice3}] {
+  set edge [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $names 0]] getBBox] xMin]]
+  set offset [expr {$m7_offset - $edge}]
+  set offset [expr {$offset - 5.4 * floor($offset / 5.4)}]
+  define_pdn_grid -name slices_$side -macro -instances $names -voltage_domains CORE
+  add_pdn_stripe -grid slices_$side -layer M7 -width 0.544 -spacing $m7_spacing -pitch 5.4 -offset $offset
+  add_pdn_connect -grid slices_$side -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid slices_$side -layers {M7 M8}
+  puts [format "Slices %s: M7 straps from %.3f um past their west edge (%.3f um)" $side $offset $edge]
+}
 
 # Timer wheel macros: their M4 supply pins meet the M5 straps
 define_pdn_grid -name rams -macro -cells fakeram7_256x32 \
@@ -47,14 +68,16 @@ pdngen
 
 write_db $out_dir/2_pdn.odb
 
-# Bump points for the drop analysis. Each net's M9 straps stand 25 um
-# apart, so every second strap carries a column of bumps at a 50 um pitch.
-# The rows of the two nets are offset by 25 um.
+# Bump points for the drop analysis. Each net's M9 straps stand 12.5 um
+# apart, so every fourth strap carries a column of bumps at a 50 um pitch,
+# VSS's columns 25 um from VDD's. The rows of the two nets are offset by
+# 25 um.
 set block [ord::get_db_block]
 set bump_pitch 50.0
 set file [open $out_dir/2_pdn_bumps.txt w]
 puts $file "# net layer x_um y_um: points on the M9 straps at a $bump_pitch um bump pitch"
-foreach net_name {VDD VSS} first_row {25.0 50.0} first_column {0 1} {
+set strap_step 4
+foreach net_name {VDD VSS} first_row {25.0 50.0} first_column {0 2} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -66,8 +89,8 @@ foreach net_name {VDD VSS} first_row {25.0 50.0} first_column {0 1} {
   }
   set straps [lsort -real -index 0 $straps]
   puts [format "%s M9 straps at x = %s um" $net_name [join [lmap strap $straps {format %.3f [lindex $strap 0]}] ", "]]
-  foreach {strap skipped} [lrange $straps $first_column end] {
-    lassign $strap x y0 y1
+  for {set column $first_column} {$column < [llength $straps]} {incr column $strap_step} {
+    lassign [lindex $straps $column] x y0 y1
     for {set y $first_row} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
       if {$y > $y0} {
         puts $file [format "%s M9 %.3f %.3f" $net_name $x $y]

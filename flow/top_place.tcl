@@ -10,6 +10,14 @@ source flow/top_procs.tcl
 read_liberty -corner slow $::env(SLICE_VIEWS)/rtb_slice_ss.lib
 read_liberty -corner fast $::env(SLICE_VIEWS)/rtb_slice_ff.lib
 load_design $::env(INPUT)
+
+# Scan flops before global placement, so that the placer spreads the
+# flops at their final size (SDFHx1 is 1.35 um wide, DFFHQNx1 1.08 um).
+# Swapped only at the scan stage, they took the hub from 66% to 74% of its
+# area between y 176 and 192 um (top-5), where the router later kept most
+# of its violations. SE and SI stay open until the scan stage. The
+# constraints, which name some flops' pins, are read after the swap.
+puts "Swapped [swap_scan_flops {}] flops for scan flops ahead of global placement"
 read_top_constraints
 set_wire_parasitics
 keep_out_cells
@@ -58,13 +66,25 @@ set channel_y1 [[$north getBBox] yMin]
 # soft windows in the bands and channels are left to repair buffers. The
 # placer diverges with its default bin grid, whose bins (0.6 um) are small
 # against the spine, so a coarser grid is set.
-global_placement -timing_driven -density 0.60 -bin_grid_count 128 -overflow 0.05 \
+# TOP_PLACE_ROUTABILITY=1 adds the placer's routability mode, which
+# inflates cells where its wire density estimate runs high (the hub), for
+# a trial run only.
+set placement_modes {-timing_driven}
+if {[info exists ::env(TOP_PLACE_ROUTABILITY)] && $::env(TOP_PLACE_ROUTABILITY) eq "1"} {
+  lappend placement_modes -routability_driven
+}
+global_placement {*}$placement_modes -density 0.60 -bin_grid_count 128 -overflow 0.05 \
   -keep_resize_below_overflow 0
 
 # The placer leaves a few hundred cells over the slices, bands and
-# channels, drawn towards the ports. Each is moved to the nearest point of
-# the spine, so that legalisation keeps the logic there rather than in the
-# repeater windows.
+# channels, drawn towards the ports: about 410 of them the inverters
+# between an output register's QN and its port, beside the port. Each
+# moves into the spine, to the centre of the cells it connects to over
+# signal nets of up to 20 pins (its register), or to the nearest point of the spine if it connects only to
+# ports, so that legalisation keeps the logic in the spine rather than in
+# the repeater windows. Moved to the nearest point of the spine, the
+# credit lanes' inverters stood at the spine's north end, 160 um from
+# their registers in the hub.
 set moved 0
 set moved_distance 0.0
 foreach inst [$block getInsts] {
@@ -73,13 +93,31 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set new_x [expr {min(max($x, $spine_x0), $spine_x1 - [$master getWidth])}]
-  set new_y [expr {min(max($y, $spine_y0), $spine_y1 - [$master getHeight])}]
-  if {$new_x != $x || $new_y != $y} {
-    $inst setLocation $new_x $new_y
-    incr moved
-    set moved_distance [expr {$moved_distance + [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]}]
+  if {$x >= $spine_x0 && $x <= $spine_x1 - [$master getWidth] && $y >= $spine_y0 && $y <= $spine_y1 - [$master getHeight]} {
+    continue
   }
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend neighbours [concat [list $other] [iterm_centre $other]]
+      }
+    }
+  }
+  set target_x $x
+  set target_y $y
+  if {[llength $neighbours]} {
+    lassign [group_centre $neighbours] target_x target_y
+  }
+  set new_x [expr {min(max($target_x, $spine_x0), $spine_x1 - [$master getWidth])}]
+  set new_y [expr {min(max($target_y, $spine_y0), $spine_y1 - [$master getHeight])}]
+  $inst setLocation $new_x $new_y
+  incr moved
+  set moved_distance [expr {$moved_distance + [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]}]
 }
 puts [format "Moved %d cells into the spine, %.1f um on average" $moved \
   [expr {$moved ? $moved_distance / $moved : 0.0}]]
@@ -149,8 +187,13 @@ puts "Refetch repeaters: $planted nets, three buffers each"
 # band from the west edge, and repair left the port buffer driving the
 # whole wire (41 fF, 336 ps of slew at the buffer), so in1_tvalid missed
 # by 55 ps after global routing. Each bit gets a repeater in the band
-# window across the spine, halfway along.
+# window across the spine, halfway along, and a pin more than 60 um past
+# it a second one in the window nearest the pin: with one repeater, flat
+# timing of top-5 found in3_tvalid 9.5 ps short at a clock gate inside
+# u_slice3, 166 ps from the repeater across 146 um of band to the slice's
+# input buffer.
 set ingress_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set second_repeater_reach [ord::microns_to_dbu 60.0]
 set spine_middle [expr {($spine_x0 + $spine_x1 - [$ingress_repeater getWidth]) / 2}]
 set planted 0
 foreach slice $slices {
@@ -162,13 +205,46 @@ foreach slice $slices {
     if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set y [lindex [iterm_centre $iterm] 1]
-    chain_repeaters $iterm $ingress_repeater \
-      [list [repeater_site $spine_middle $y [$ingress_repeater getWidth]]] in${number}_repeater$planted
+    lassign [iterm_centre $iterm] x y
+    set sites [list [repeater_site $spine_middle $y [$ingress_repeater getWidth]]]
+    if {$x - $spine_middle > $second_repeater_reach} {
+      set sites [linsert $sites 0 [repeater_site $x $y [$ingress_repeater getWidth]]]
+    }
+    chain_repeaters $iterm $ingress_repeater $sites in${number}_repeater$planted
     incr planted
   }
 }
-puts "Ingress repeaters: $planted nets, one buffer each"
+puts "Ingress repeaters: $planted nets, one or two buffers each"
+
+# Output ports far from their drivers. In top-5 the ports at the band and
+# channel openings were driven from hub registers across up to 300 um
+# with no buffer, and sign-off found 290 pins over the 320 ps slew limit
+# (worst 514.9 ps, scan_out[3], driven by a north slice's pin). Each such
+# port gets a chain of BUFx4f at most 100 um apart along the path, the
+# first 100 um at most from the driver and the last beside the port. In
+# trials of this flow a BUFx12f beside each driver, which is in the hub
+# for the credit and egress lanes, took the hub's cells from about 60% of
+# its area after global placement to 85% between y 176 and 182 um, and
+# the egress lanes' BUFx12f overfilled the channel window on their path.
+set long_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set end_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set chained 0
+set chain_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [net_driver [$bterm getNet]]
+  if {$driver ne "NULL" && [string match *_repeater* [$driver getName]]} {
+    continue
+  }
+  set placed [chain_output_port $bterm $long_repeater $end_repeater 100.0 100.0 out_repeater$chained]
+  if {$placed} {
+    incr chained
+    incr chain_buffers $placed
+  }
+}
+puts "Output port repeaters: $chained ports, $chain_buffers buffers"
 repair_design
 detailed_placement
 optimize_mirroring

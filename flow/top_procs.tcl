@@ -285,3 +285,139 @@ proc report_corner_slack {} {
       $corner {*}$figures]
   }
 }
+
+# Scan twins of the flops that synthesis maps to. SDFHx1 has only QN, as
+# the flops it replaces.
+set ::scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# Each of the top's flops becomes its scan twin in place, keeping its name,
+# its D, CLK and QN nets. With a scan enable net given, every scan flop's SE
+# goes on it; without one, SE and SI stay open for the scan stage.
+proc swap_scan_flops {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(DFF|DHL|DLL)} $master_name]} {
+      continue
+    }
+    if {![dict exists $::scan_twins $master_name]} {
+      error "[$inst getName] is a $master_name, which has no scan twin"
+    }
+    lappend flops $inst
+  }
+  foreach inst $flops {
+    set name [$inst getName]
+    set master [$db findMaster [dict get $::scan_twins [[$inst getMaster] getName]]]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach pin {D CLK QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $master $name]
+    $scan_flop setOrient $orient
+    $scan_flop setLocation {*}$location
+    $scan_flop setPlacementStatus $status
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+  }
+  if {$scan_enable ne ""} {
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] eq "NULL"} {
+        [$inst findITerm SE] connect $scan_enable
+      }
+    }
+  }
+  return [llength $flops]
+}
+
+# Repeaters for an output port far from the pin that drives it, along an
+# L-shaped path: along the driver's column to the port's height, then
+# along the band or channel to the port. The repeaters stand at equal
+# steps of at most spacing along the path, the first one step from the
+# driver and the last beside the port, which it alone drives; a point
+# outside the spine goes to the nearest repeater window. Returns the
+# number placed.
+proc chain_output_port {bterm long_master end_master spacing min_length prefix} {
+  set block [ord::get_db_block]
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $outer]
+  set driver_iterm ""
+  foreach iterm [$outer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_iterm $iterm
+    }
+  }
+  if {$driver_iterm eq "" || [regexp {^TIE} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  lassign [iterm_centre $driver_iterm] driver_x driver_y
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set vertical [expr {$port_y - $driver_y}]
+  set horizontal [expr {$port_x - $driver_x}]
+  set length [expr {abs($vertical) + abs($horizontal)}]
+  if {$length < [ord::microns_to_dbu $min_length]} {
+    return 0
+  }
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  # A driver in the spine or on a slice's spine edge runs its column
+  # inside the spine
+  set spine_x [expr {min(max($driver_x, $spine_x0), $spine_x1 - [$long_master getWidth])}]
+  if {abs($spine_x - $driver_x) < [ord::microns_to_dbu 5.0]} {
+    set driver_x $spine_x
+    set horizontal [expr {$port_x - $driver_x}]
+    set length [expr {abs($vertical) + abs($horizontal)}]
+  }
+  set segments [expr {int(ceil(double($length) / [ord::microns_to_dbu $spacing]))}]
+  set sites {}
+  set masters {}
+  for {set index 1} {$index <= $segments} {incr index} {
+    set distance [expr {double($length) * $index / $segments}]
+    if {$distance <= abs($vertical)} {
+      set x $driver_x
+      set y [expr {round($driver_y + ($vertical < 0 ? -$distance : $distance))}]
+    } else {
+      set along [expr {$distance - abs($vertical)}]
+      set x [expr {round($driver_x + ($horizontal < 0 ? -$along : $along))}]
+      set y $port_y
+    }
+    set master [expr {$index == $segments ? $end_master : $long_master}]
+    if {$x >= $spine_x0 && $x <= $spine_x1 && $y >= $spine_y0 && $y <= $spine_y1} {
+      set x [expr {min(max($x, $spine_x0), $spine_x1 - [$master getWidth])}]
+      lappend sites [list $x $y]
+    } else {
+      lappend sites [repeater_site $x $y [$master getWidth]]
+    }
+    lappend masters $master
+  }
+  $bterm disconnect
+  set net $outer
+  set index 0
+  foreach site $sites master $masters {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    $buffer setLocation {*}$site
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${prefix}_net$index"]
+    [$buffer findITerm Y] connect $net
+    incr index
+  }
+  $bterm connect $net
+  return $index
+}

@@ -24,47 +24,10 @@ if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] ge
 }
 puts "Scan enable net: [$scan_enable getName]"
 
-# Swap to scan flops
-set scan_twins {
-  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
-  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
-}
-set flops {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || ![regexp {^(DFF|DHL|DLL)} $master_name]} {
-    continue
-  }
-  if {![dict exists $scan_twins $master_name]} {
-    error "[$inst getName] is a $master_name, which has no scan twin"
-  }
-  lappend flops $inst
-}
-
-foreach inst $flops {
-  set name [$inst getName]
-  set master [$db findMaster [dict get $scan_twins [[$inst getMaster] getName]]]
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
-  set nets {}
-  foreach pin {D CLK QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-
-  set scan_flop [odb::dbInst_create $block $master $name]
-  $scan_flop setOrient $orient
-  $scan_flop setLocation {*}$location
-  $scan_flop setPlacementStatus PLACED
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan_flop findITerm $pin] connect $net
-    }
-  }
-  [$scan_flop findITerm SE] connect $scan_enable
-}
-puts "Swapped [llength $flops] flops for scan flops"
+# Scan flops. Placement swapped the top's flops for their scan twins
+# ahead of global placement, with SE and SI open; any flop left is swapped
+# here, and every scan flop's SE goes on the scan enable.
+puts "Swapped [swap_scan_flops $scan_enable] flops for scan flops"
 global_connect
 detailed_placement
 check_placement
