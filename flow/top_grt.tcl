@@ -29,10 +29,12 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -allo
 # A 20% slew margin, as in the slice: in top-4 the global route's
 # estimate kept the output ports at the channel openings under 320 ps, and
 # the extracted sign-off found 299 pins over it (worst 514 ps).
-# Hold margin 25 ps. With 10 ps, top-5 had +9.6 ps of hold at FF here and
-# -10.8 ps at sign-off on the routed, extracted top (ev_data[9] to the
-# dispatch register), and the ECO only swaps cells.
-set hold_margin 25
+# Hold margin 10 ps; the event link's inputs get more through
+# read_top_constraints. A margin of 25 ps for every path made each of
+# the many more hold buffers reroute its nets in the global router, and
+# the first repair had not ended after 30 minutes, in a trial of this
+# flow.
+set hold_margin 10
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal

@@ -226,7 +226,14 @@ puts "Ingress repeaters: $planted nets, one or two buffers each"
 # for the credit and egress lanes, took the hub's cells from about 60% of
 # its area after global placement to 85% between y 176 and 182 um, and
 # the egress lanes' BUFx12f overfilled the channel window on their path.
+# A slice's scan output comes out about 730 ps after its clock pin, which
+# leaves some 215 ps for the 330 um from a north slice's pin to its port.
+# A chain from a slice pin is therefore of BUFx16f at most 200 um apart,
+# the last one beside the port: with four BUFx4f 100 um apart, scan_out[5]
+# missed its port budget by 87 ps after the clock tree, in a trial of
+# this flow.
 set long_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set slice_repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set end_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set chained 0
 set chain_buffers 0
@@ -238,7 +245,11 @@ foreach bterm [$block getBTerms] {
   if {$driver ne "NULL" && [string match *_repeater* [$driver getName]]} {
     continue
   }
-  set placed [chain_output_port $bterm $long_repeater $end_repeater 100.0 100.0 out_repeater$chained]
+  if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
+    set placed [chain_output_port $bterm $slice_repeater $slice_repeater 200.0 100.0 out_repeater$chained]
+  } else {
+    set placed [chain_output_port $bterm $long_repeater $end_repeater 100.0 100.0 out_repeater$chained]
+  }
   if {$placed} {
     incr chained
     incr chain_buffers $placed

@@ -129,10 +129,18 @@ proc top_global_route_layers {} {
 # ends then become crossings that no repair can meet (1 ps between the
 # clocks' nearest edges), and their setup check is dropped. Shift mode
 # times them at 10 ns, and hold is still repaired here.
+#
+# The event link's inputs reach the dispatch registers in the hub over
+# little wire, and their hold slack fell the most from the global route's
+# estimate to the routed, extracted top: in top-5 from +9.6 ps to -10.8 ps
+# at sign-off (ev_data[9]), which the ECO, swapping cells only, cannot
+# mend. So the flow sees their minimum input delay 20 ps earlier than the
+# sign-off constraints give it, and hold repair pads those paths alone.
 proc read_top_constraints {} {
   read_constraints
   set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
   set_false_path -setup -from [get_clocks ring_clk] -to [get_ports scan_out*]
+  set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {ev_valid ev_data*}]
 }
 
 # Share of the standard cells that are SLVT
