@@ -78,7 +78,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Cells held in place for the incremental route: [llength $fixed] of [dict size $masters]"
-detailed_placement
+# The repeater windows in the channels can be too full for the resized
+# repeaters with everything else held: then every cell may move.
+if {[catch {detailed_placement} message]} {
+  puts "Legalisation with the unchanged cells held failed ($message); legalising with every cell free"
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
