@@ -406,12 +406,15 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
       set y $port_y
     }
     set master [expr {$index == $segments ? $end_master : $long_master}]
-    if {$x >= $spine_x0 && $x <= $spine_x1 && $y >= $spine_y0 && $y <= $spine_y1} {
-      set x [expr {min(max($x, $spine_x0), $spine_x1 - [$master getWidth])}]
-      lappend sites [list $x $y]
-    } else {
-      lappend sites [repeater_site $x $y [$master getWidth]]
-    }
+    # The nearer of the nearest spine point and the nearest repeater
+    # window. The bands have no rows in line with the spine, so a port on
+    # the south edge below the spine is best served from the spine's end.
+    set spine_site [list [expr {min(max($x, $spine_x0), $spine_x1 - [$master getWidth])}] \
+      [expr {min(max($y, $spine_y0), $spine_y1 - [$master getHeight])}]]
+    set window_site [repeater_site $x $y [$master getWidth]]
+    set spine_distance [expr {abs([lindex $spine_site 0] - $x) + abs([lindex $spine_site 1] - $y)}]
+    set window_distance [expr {abs([lindex $window_site 0] - $x) + abs([lindex $window_site 1] - $y)}]
+    lappend sites [expr {$spine_distance <= $window_distance ? $spine_site : $window_site}]
     lappend masters $master
   }
   $bterm disconnect
