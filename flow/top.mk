@@ -16,7 +16,7 @@ SLICE_LIBS := $(SLICE_VIEWS)/rtb_slice_ss.lib $(SLICE_VIEWS)/rtb_slice_ff.lib
 SLICE_VIEW_CORNERS := ss ff tt
 ABSTRACT := flow/abstract.tcl $(KIT)
 
-.PHONY: slice-abstract top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco top-finish top-gds
+.PHONY: slice-abstract top-floorplan top-pdn top-power-sources top-place top-scan top-cts top-grt top-route top-eco top-finish top-gds
 
 # One session a view, each with one corner loaded
 slice-abstract:
@@ -38,6 +38,11 @@ top-floorplan: top-synth slice-abstract
 top-pdn: top-floorplan
 	@$(STAMP) $(TOP)/2_pdn.odb $(TOP)/2_floorplan.odb flow/top_pdn.tcl $(COMMON) $(TOP_CFG) -- \
 	  env $(TOP_ENV) INPUT=$(TOP)/2_floorplan.odb $(OPENROAD) -log $(TOP)/2_pdn.log flow/top_pdn.tcl
+
+# The drop analysis at sign-off is fed at the grid's bump points, which
+# the grid stage lists; this writes them into the top's configuration
+top-power-sources: top-pdn
+	@python3 scripts/power_sources.py $(TOP)/2_pdn_bumps.txt signoff/rtb_top.toml
 
 # The picture is drawn without a display
 top-place: top-pdn
