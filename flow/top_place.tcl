@@ -187,13 +187,12 @@ puts "Refetch repeaters: $planted nets, three buffers each"
 # band from the west edge, and repair left the port buffer driving the
 # whole wire (41 fF, 336 ps of slew at the buffer), so in1_tvalid missed
 # by 55 ps after global routing. Each bit gets a repeater in the band
-# window across the spine, halfway along, and a pin more than 60 um past
-# it a second one in the window nearest the pin: with one repeater, flat
-# timing of top-5 found in3_tvalid 9.5 ps short at a clock gate inside
-# u_slice3, 166 ps from the repeater across 146 um of band to the slice's
-# input buffer.
+# window across the spine, halfway along. A second repeater in the window
+# nearest each pin more than 60 um past it, tried for flat timing (top-5's
+# in3_tvalid, 9.5 ps short at a clock gate inside u_slice3), filled the
+# band windows that the refetch chains need, and global-route repair then
+# put their new buffers 45 um off their path (rf1_data[15] -224 ps).
 set ingress_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set second_repeater_reach [ord::microns_to_dbu 60.0]
 set spine_middle [expr {($spine_x0 + $spine_x1 - [$ingress_repeater getWidth]) / 2}]
 set planted 0
 foreach slice $slices {
@@ -205,23 +204,23 @@ foreach slice $slices {
     if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lassign [iterm_centre $iterm] x y
-    set sites [list [repeater_site $spine_middle $y [$ingress_repeater getWidth]]]
-    if {$x - $spine_middle > $second_repeater_reach} {
-      set sites [linsert $sites 0 [repeater_site $x $y [$ingress_repeater getWidth]]]
-    }
-    chain_repeaters $iterm $ingress_repeater $sites in${number}_repeater$planted
+    set y [lindex [iterm_centre $iterm] 1]
+    chain_repeaters $iterm $ingress_repeater \
+      [list [repeater_site $spine_middle $y [$ingress_repeater getWidth]]] in${number}_repeater$planted
     incr planted
   }
 }
-puts "Ingress repeaters: $planted nets, one or two buffers each"
+puts "Ingress repeaters: $planted nets, one buffer each"
 
 # Output ports far from their drivers. In top-5 the ports at the band and
 # channel openings were driven from hub registers across up to 300 um
 # with no buffer, and sign-off found 290 pins over the 320 ps slew limit
 # (worst 514.9 ps, scan_out[3], driven by a north slice's pin). Each such
-# port gets a chain of BUFx4f at most 100 um apart along the path, the
-# first 100 um at most from the driver and the last beside the port. In
+# port gets a chain of BUFx4f at most 150 um apart along the path, the
+# first 150 um at most from the driver and the last beside the port, so
+# that an egress lane (about 145 um) has one, in the window at the east
+# edge. At 100 um apart, the egress lanes' first repeaters filled the
+# channel window that the refetch chains use, in a trial of this flow. In
 # trials of this flow a BUFx12f beside each driver, which is in the hub
 # for the credit and egress lanes, took the hub's cells from about 60% of
 # its area after global placement to 85% between y 176 and 182 um, and
@@ -248,7 +247,7 @@ foreach bterm [$block getBTerms] {
   if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
     set placed [chain_output_port $bterm $slice_repeater $slice_repeater 200.0 100.0 out_repeater$chained]
   } else {
-    set placed [chain_output_port $bterm $long_repeater $end_repeater 100.0 100.0 out_repeater$chained]
+    set placed [chain_output_port $bterm $long_repeater $end_repeater 150.0 100.0 out_repeater$chained]
   }
   if {$placed} {
     incr chained
