@@ -90,8 +90,15 @@ if {[catch {detailed_placement} message]} {
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_iterations 30 -congestion_report_file $congestion \
-  -allow_congestion -verbose
+# The incremental route can end with a few overflowed edges, which it
+# reports as an error (GRT-0232) whatever -allow_congestion says: in a
+# trial of this flow two nets were left crossing a slice's edge where no
+# horizontal track runs. A full route with 30 rounds then runs instead.
+if {[catch {global_route -end_incremental -congestion_iterations 30 -congestion_report_file $congestion \
+      -allow_congestion -verbose} message]} {
+  puts "The incremental route failed ($message); routing again in full"
+  global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+}
 check_placement -verbose
 check_spine
 global_connect
