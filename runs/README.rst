@@ -320,3 +320,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 6,095 at sign-off (6,167 after pass 8)
      - 19,269
      - slice-12's views (signed off), BUFx16f slice trunk; routing stalled; levels passes, IR drop 2.78%
+   * - top-7a
+     - rtb_top
+     - detailed routing pass 0, then stopped
+     - -224.3 at global route
+     - -1,723.7
+     - +7.4 (FF)
+     - 0
+     - 24,305 after pass 0
+     -
+     - scan flops before placement, output port chains, M7 every 5.4 um over the slices; repair buffers for the refetch chains 45 um off their path in full windows

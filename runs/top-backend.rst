@@ -543,3 +543,84 @@ The hub is therefore what stands between the top and a clean route: at
 where some 700 nets cross it, and with M7 as the top routing layer there
 is nowhere else for those nets to go. Three full attempts (top-3, top-4,
 top-5) have missed routing closure for this reason.
+
+
+
+Run top-7: the top's flow after top-5
+-------------------------------------
+
+Top-7 is the flow's next full run from the floorplan, on the same
+synthesis netlist and slice-12's views. Each change below answers a
+figure of top-5 or of a trial on the way; every trial was stopped at the
+stage named and went no further.
+
+* Floorplan (from trial top-6): the timer wheel's macros 2 um clear of
+  the east slices' spine pins, top pins 0.4 um long.
+* Power grid: over the slices each net's M7 straps repeat every 5.4 um
+  (VDD and VSS alternating every 2.7 um, a macro grid for each side's
+  pair of slices), the spine, bands and channels keep 10.8 um; M8 and M9,
+  which carry no signals, repeat every 12.5 um for each net (25 um
+  before). Top-5's drop analysis put 54 of the 81 mA that a west slice
+  draws from VDD through the M6-to-M7 vias within 10 um of the slice's
+  middle (``ir/VDD.current.csv``, summed by column), where the M8 straps
+  carried up to 4.4 mA each.
+* Sign-off's drop analysis is now fed at the grid's bump points (50 um
+  pitch on M9), as the plan's power section says; top-5's run fed it
+  over every M9 strap (``scripts/power_sources.py``).
+* Placement: the top's flops become their scan twins (SDFHx1, 1.35 um
+  against 1.08 um) ahead of global placement, so the placer spreads them
+  at their final size; SE and SI stay open until the scan stage. After
+  global placement about 500 cells lie outside the spine, drawn to the
+  ports, 412 of them the inverters between an output register's QN and
+  its port; each now moves to the centre of the cells it connects to
+  rather than to the nearest point of the spine.
+* Output ports: each port more than 100 um from its driver gets a chain
+  of BUFx4f at most 150 um apart along its path (BUFx16f up to 200 um
+  apart from a slice pin), for the slew misses at the ports (top-5: 290
+  pins over 320 ps).
+* Clock tree: a leaf buffer whose loads' centre lies more than 20 um
+  from it moves to that centre (top-5: a buffer at y 68 um drove
+  registers at y 150 to 222 um).
+* Hold: the flow sees the event link's minimum input delay 20 ps earlier
+  than sign-off (top-5 lost 20 ps of hold on ``ev_data`` between the
+  global route and sign-off).
+* Global route: a failed legalisation with the unchanged cells held, or
+  an incremental route that ends with overflow, falls back to freeing
+  every cell or to a full route.
+
+The trials on the way, in order:
+
+.. code-block:: text
+
+   trial                                      stopped at      what it showed
+   BUFx12f beside each chain's driver         placement       hub 84-89% of its area at y 176-182 um
+   egress chains of BUFx12f 100 um apart      placement       DPL-0036: the channel window overfilled
+   25 ps hold margin on every path            global route    first hold repair over 30 min (each
+                                                              buffer reroutes its nets)
+   four BUFx4f from a slice's scan output     tree            scan_out[5] -87 ps (the slice's scan
+                                                              output leaves ~730 ps after its pin)
+   last repeater in the nearest window        tree            scan_out[5] end buffer 43 um from its
+                                                              port (no rows in the band below the spine)
+   top-7a: a second ingress repeater by far   detailed        global route -224.3 ps (rf1_data[15]:
+   east-slice pins, chains 100 um apart       route pass 0    repair buffers 45 um off the path in
+                                                              full windows); pass 0 24,305 violations
+   top-7, first global route                  global route    the incremental route ended with two
+                                                              overflowed edges (GRT-0232)
+
+Hub density after placement and after the tree, share of each 2 um of
+spine taken by cells whose centre lies in the spine:
+
+.. code-block:: text
+
+   y (um)                  176   178   180   182   184   186   188
+   top-5, placed            70    57    72    66    67    62    63
+   top-5, after the tree    91    78    91    79    81    78    72
+   first trial, placed      89    76    89    84    64    77    78
+   top-7a, placed           83    66    73    78    55    64    75
+   top-7a, after the tree   94    79    83    87    70    77    82
+   top-7, placed            84    66    74    79    55    64    75
+   top-7, after the tree    94    79    84    88    70    78    82
+
+The hub is no emptier after the tree than in top-5: the placer still
+packs it above its 60% target, and the tree stage adds 10 to 15 points
+there (clock buffers, gate copies, hold buffers).
