@@ -4,6 +4,10 @@
 set ::env(LEVEL) rtb_top
 source flow/common.tcl
 source flow/top_procs.tcl
+# Detailed routing gets 12 threads, pinned, as in the slice
+if {![info exists ::env(THREADS)] || $::env(THREADS) eq ""} {
+  set_thread_count 12
+}
 
 read_liberty -corner slow $::env(SLICE_VIEWS)/rtb_slice_ss.lib
 read_liberty -corner fast $::env(SLICE_VIEWS)/rtb_slice_ff.lib
@@ -16,13 +20,18 @@ set reports $out_dir/5_route_timing.rpt
 
 # Detailed route, with nothing above M7 (the router takes its layers from
 # set_routing_layers). A violation report every few passes, so that a run
-# stopped early still leaves one. DROUTE_END_ITER caps the passes for a
-# trial run only.
+# stopped early still leaves one.
 set_routing_layers -signal $routing_layers -clock M4-M7
-set drt_args [list -drc_report_iter_step 4]
+# Six passes, pinned. Top-5's router fell from 23,086 violations after
+# pass 0 to 6,613 after pass 5 and only to 6,167 after pass 8, half of
+# them in the hub, where some 700 nets cross the spine with M7 as the
+# highest layer: further passes do not clear that, and each takes 11 to
+# 14 minutes. DROUTE_END_ITER sets another cap for a trial run only.
+set end_iter 6
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
-  lappend drt_args -droute_end_iter $::env(DROUTE_END_ITER)
+  set end_iter $::env(DROUTE_END_ITER)
 }
+set drt_args [list -drc_report_iter_step 4 -droute_end_iter $end_iter]
 # The router writes a database after each pass (drt_iterN.odb, in the
 # folder it runs in), so that a run stopped early leaves its last pass.
 # At the top a pass took up to 84 minutes (run top-3).
