@@ -85,7 +85,14 @@ if {[catch {detailed_placement} message]} {
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
-  detailed_placement
+  # The legaliser looks about 27 um around each cell by default, and the
+  # windows repeat every 44 um: in a run of this flow nine refetch
+  # repeaters found no room within that even with every cell free. They
+  # may then go to the next window along.
+  if {[catch {detailed_placement} message]} {
+    puts "Legalisation with every cell free failed too ($message); legalising with moves of up to 100 um across and 60 um up or down"
+    detailed_placement -max_displacement {100 60}
+  }
 }
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
