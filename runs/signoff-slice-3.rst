@@ -94,3 +94,65 @@ are argued in ``signoff/pending`` (mutant_survivors), not proved.
 The views for the top (``make slice-abstract``: the LEF, then one
 Liberty view per corner, each in a session of its own) were written from
 this database.
+
+
+Slice-13: the same sources on a new machine
+-------------------------------------------
+
+The build machine was replaced, and nothing of slice-12's build was left.
+Run slice-13 rebuilt the slice from synthesis with ``make slice-gds
+slice-scan-sim slice-abstract`` at the flow's pinned thread counts, from
+the same slice sources as slice-12. Synthesis gave the same 41,513 cells,
+but the flow did not repeat slice-12 exactly: the router's passes ran
+19,880, 2,755, 1,994, 84, 5, 5 and 0 violations (slice-12: 19,544, 2,841,
+1,921, 64, 5, 4, 4, 0), so the placement or the clock tree already
+differed in some detail on this machine. Stage times: 55 s (scan), 128 s
+(clock tree), 387 s (global route), 1,363 s (detailed route, 22.9 GB
+peak), 65 s (ECO) and 11 s (finish). The four chains shift (2,769 to
+2,770 flops).
+
+The whole sign-off run (``signoff run signoff/rtb_slice.toml -j 7
+--record``, 2,502 s, beside the top's placement and global route on
+eight threads) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtb_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-12
+     - slice-13
+   * - setup slack, functional, SS
+     - +0.9 ps
+     - +1.1 ps (``fr_pair[1]`` to ``u_retransmit.cursor_valid[56]``)
+   * - hold slack, functional, FF
+     - +7.1 ps
+     - +7.1 ps
+   * - clock slew at TT, port skew at SS
+     - 56.08 ps, 34.9 ps
+     - 52.9 ps, 33.3 ps (limits 60 and 55.6 ps)
+   * - worst slew at SS, capacitance
+     - under the limits
+     - 306.9 ps (limit 320), 10.6 fF (limit 23.04)
+   * - power on the workload window, TT
+     - 56.1 mW
+     - 56.1 mW
+   * - static IR drop, VDD / VSS
+     - 0.775%
+     - 0.775% / 0.613% (5.4 mV)
+   * - wire length
+     - 446,446 um
+     - 446,261 um
+   * - router violations
+     - 0
+     - 0
+   * - coverage: lines, branches; mutants
+     - 99.0%, 98.4%; 27 of 30, 19 of 20
+     - 99.0%, 98.4%; 27 of 30, 19 of 20
+
+The top's views (LEF, and the SS, FF and TT Liberty views, each in a
+session of its own) were written from slice-13's database.
