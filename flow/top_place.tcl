@@ -157,7 +157,20 @@ foreach net $held {
 # whole route (66 fF, 1.1 ns of slew) and rf0_valid missed by 145 ps. Each
 # bit gets a repeater in the band window beside the slice pin, one in the
 # channel window below it and one in the south band window beside its pin.
-set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# Each of the first two drives some 160 um of M7 over a slice, so the delay
+# is mostly the wire's: with BUFx4 at all three sites the buses missed
+# their port budget by 93 ps after placement (rf0_data[45]: 482 ps from
+# the slice pin to the port, 250 to 280 ps of slew at each repeater's
+# input), and in top-8 by 85 ps after the global route's repair, whose
+# own buffers found the channel window full and were legalised up to
+# 100 um off the path. Trying other masters on top-9's placed database
+# (placement parasitics, ideal clocks), the worst refetch slack was
+# -31.5 ps with BUFx4f at every site, +11.6 ps with BUFx6f at every site,
+# +22.4 ps with BUFx12f in the north band and BUFx6f in the channel and
+# the south band, and +32.8 ps with BUFx12f at every site. The middle
+# choice keeps the crowded channel window to a BUFx6f a bit (0.54 um
+# against BUFx4's 0.378 um).
+set repeaters [lmap name {BUFx12f BUFx6f BUFx6f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
 set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
 set planted 0
 foreach slice $slices {
@@ -174,10 +187,11 @@ foreach slice $slices {
     lassign [iterm_centre $iterm] x y
     set port_box [[lindex [$port getBPins] 0] getBBox]
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set sites [list [repeater_site $x $y [$repeater getWidth]] \
-      [repeater_site $x $channel_middle [$repeater getWidth]] \
-      [repeater_site $port_x 0 [$repeater getWidth]]]
-    chain_repeaters $iterm $repeater $sites rf${number}_repeater$planted
+    lassign [lmap master $repeaters {$master getWidth}] width0 width1 width2
+    set sites [list [repeater_site $x $y $width0] \
+      [repeater_site $x $channel_middle $width1] \
+      [repeater_site $port_x 0 $width2]]
+    chain_repeaters $iterm $repeaters $sites rf${number}_repeater$planted
     incr planted
   }
 }

@@ -183,7 +183,8 @@ proc repeater_site {x y width} {
 
 # A chain of buffers between a slice pin and the rest of its net, the
 # first at the first site given. The buffers face the pin's direction.
-proc chain_repeaters {iterm master sites prefix} {
+# masters is one master for every site, or a list with one for each.
+proc chain_repeaters {iterm masters sites prefix} {
   set block [ord::get_db_block]
   set outer [$iterm getNet]
   $iterm disconnect
@@ -192,6 +193,7 @@ proc chain_repeaters {iterm master sites prefix} {
   set output [$iterm isOutputSignal]
   set index 0
   foreach site $sites {
+    set master [lindex $masters [expr {[llength $masters] > 1 ? $index : 0}]]
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
     $buffer setLocation {*}$site
     $buffer setPlacementStatus PLACED
