@@ -35,6 +35,27 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion -allo
 # the first repair had not ended after 30 minutes, in a trial of this
 # flow.
 set hold_margin 10
+
+# The refetch chains' nets take no new buffers here; their repeaters may
+# still be resized. Each of the long nets runs over a slice, where no row
+# lies, so a buffer that repair put along one was legalised to the
+# nearest row, in top-9's first global route up to 45 um off the path at
+# the die's east edge: 61 of the 260 bits ran 190 um or so further than
+# their chain's direct length, and rf1_data[15] missed by 157.6 ps with
+# two such buffers on each of its long nets, where the buses had met
+# their budget by about 20 ps after placement.
+set refetch_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^rf\d_repeater\d+_\d+$} [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend refetch_nets $net
+    }
+  }
+}
+puts "Refetch nets held against buffering: [llength $refetch_nets]"
+
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
@@ -105,6 +126,9 @@ if {[catch {global_route -end_incremental -congestion_iterations 30 -congestion_
       -allow_congestion -verbose} message]} {
   puts "The incremental route failed ($message); routing again in full"
   global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+}
+foreach net $refetch_nets {
+  $net setDoNotTouch 0
 }
 check_placement -verbose
 check_spine

@@ -624,3 +624,66 @@ spine taken by cells whose centre lies in the spine:
 The hub is no emptier after the tree than in top-5: the placer still
 packs it above its 60% target, and the tree stage adds 10 to 15 points
 there (clock buffers, gate copies, hold buffers).
+
+
+Run top-8: top-7's flow with pinned routing, cut off by a machine change
+------------------------------------------------------------------------
+
+Top-8 ran ``make top-gds top-power-sources`` on slice-13's views with
+top-7's flow and two further changes: detailed routing pinned to 12
+threads and six passes (top-5's router had gained little after its
+fifth), and a global-route fallback for legalisation. Its stages ran on
+eight threads.
+
+* The first global route stopped with DPL-0036: after the second repair,
+  nine refetch repeaters of ``u_slice1`` found no legal site within the
+  legaliser's default reach (about 27 um) even with every cell free. The
+  repeater windows stand about 44 um apart, so the flow now lets such
+  cells move up to 100 um along a band or channel and 60 um across it
+  (``detailed_placement -max_displacement {100 60}``) when that last
+  attempt fails. The global route then ran to the end (884 s).
+
+.. code-block:: text
+
+   stage (flow's own reports)        setup WNS (SS)                     hold WNS (FF)
+   placement                         -181.2 ps (timer wheel flags macro
+                                     to dec_expired); rf0/rf1_data
+                                     about -90 ps
+   tree, after repair                -50.9 ps (scan_out[5]);            +8.7 ps, 861 hold buffers
+                                     dec_expired -39.0 ps
+   second global route               -111.7 ps, TNS -1,459
+   repair on that route              -84.8 ps (rf0_data[42]),           +2.8 ps, overflow 0
+                                     TNS -1,005.4
+
+   hub density (share of each 2 um of spine, y in um)
+   y                       176   178   180   182   184   186   188
+   top-8, placed            71    74    68    68    77    68    63
+   top-8, after the tree    78    82    78    76    87    76    72
+
+   detailed routing (12 threads)
+   pass        0       1       2       3      4
+   violations  25,335  15,079  13,453  9,610  8,882
+
+On the global route the slices' clock pins were reached at 161 to
+178 ps, the top's registers at 488.5 to 546.1 ps (mean 526.5 ps) and the
+slices' registers at 529 to 546 ps.
+
+The refetch buses decided the global route's slack. In a path report
+with the clock propagated and placement parasitics, ``u_slice0``'s pin
+``rf_data[42]`` switched 602 ps after the slice's clock pin (slice-13's
+view), which the top reaches at about 165 ps, and the top's three BUFx4
+repeaters and about 370 um of wire took some 462 ps more. The port may
+switch until 631 ps after the registers' mean clock arrival (the period
+less 445 ps of outside delay and 35 ps of uncertainty). After the second repair
+the worst bus bits also passed through repair buffers that had been
+legalised far off their path (``rf1_data[127]`` through buffers at x 148
+and x 285 um in the channel, the bus running near x 238 um): the east
+channel window at x 238.5 um held 116 refetch repeaters and 115 of
+repair's ``wire`` buffers in a channel 10 um tall. The west window had
+no such overflow, yet its buses missed too, so the window's room is not
+the only cause; the repeaters' strength is the other (top-9 below).
+
+The machine was replaced while the router was in its sixth pass, and
+the build was lost with it; the run did not reach the ECO, GDS or
+sign-off. Its figures come from the flow's own reports, read while it
+ran.
