@@ -156,3 +156,23 @@ eight threads) ended:
 
 The top's views (LEF, and the SS, FF and TT Liberty views, each in a
 session of its own) were written from slice-13's database.
+
+Slice-14: slice-13 repeated on the next machine
+-----------------------------------------------
+
+The machine was replaced again and the build lost. Run slice-14 rebuilt
+the slice from synthesis with ``make slice-gds slice-scan-sim``, from the
+same sources and at the same pinned thread counts as slice-13, and this
+time the flow repeated exactly: 41,513 cells at synthesis, the router's
+passes at 19,880, 2,755, 1,994, 84, 5, 5 and 0 violations, the ECO's
+slack at +1.1 ps (SS) and +7.0 ps (FF), and the four chains shifting.
+Stage times: 58 s (scan), 129 s (clock tree), 519 s (global route, beside
+a CI run), 1,470 s (detailed route, 22.8 GB peak), 68 s (ECO) and 12 s
+(finish).
+
+The whole sign-off run (``signoff run signoff/rtb_slice.toml -j 7
+--record``, 2,948 s, beside the top's flow on eight threads) ended
+``SIGNOFF PASS rtb_slice: 27 passed``, and its recorded figures
+(``runs/signoff.csv``) are slice-13's to the last digit: setup +1.071 ps,
+hold +7.118 ps, 56.1114 mW, 446,261 um of wire, 8,317.89 um2 of cells.
+The top's views were written from slice-14's database.
