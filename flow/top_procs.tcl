@@ -419,7 +419,16 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
     lappend sites [expr {$spine_distance <= $window_distance ? $spine_site : $window_site}]
     lappend masters $master
   }
+  # The port's name goes with the port to the chain's last net. Left on
+  # the driver's net, it made the written netlist join that net to the
+  # port, so that the port had two drivers and a loop through its chain
+  # (top-9: 391 ports, failing sign-off's structure and equivalence
+  # checks and the bench's build).
+  set port_name [$bterm getName]
   $bterm disconnect
+  if {[$outer getName] eq $port_name} {
+    $outer rename "${prefix}_source"
+  }
   set net $outer
   set index 0
   foreach site $sites master $masters {
@@ -427,7 +436,11 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
     $buffer setLocation {*}$site
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${prefix}_net$index"]
+    if {$index == [llength $sites] - 1 && [$block findNet $port_name] eq "NULL"} {
+      set net [odb::dbNet_create $block $port_name]
+    } else {
+      set net [odb::dbNet_create $block "${prefix}_net$index"]
+    }
     [$buffer findITerm Y] connect $net
     incr index
   }

@@ -109,10 +109,18 @@ dict for {chain remaining} $members {
     set remaining [lreplace $remaining $best $best]
   }
 
-  # A chain must not end on the first stage of a synchroniser
-  if {[string match *.meta* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  # A chain must not end on the first stage of a synchroniser, so the
+  # last flop that is none goes to the end. Swapping the last two served
+  # until top-9, whose chain 17 ended on two first stages in a row
+  # (u_ack_sync.meta, u_ready_sync.meta) and failed sign-off's crossings.
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [string match *.meta* [[lindex $order $last] getName]]} {
+    incr last -1
   }
+  if {$last < 0} {
+    error "chain $chain holds only synchroniser first stages"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   set previous [scan_input_buffer $chain]
   set position 0
