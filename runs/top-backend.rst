@@ -687,3 +687,172 @@ The machine was replaced while the router was in its sixth pass, and
 the build was lost with it; the run did not reach the ECO, GDS or
 sign-off. Its figures come from the flow's own reports, read while it
 ran.
+
+
+Run top-9: stronger refetch repeaters, no repair buffers on their nets
+----------------------------------------------------------------------
+
+Top-9 ran ``make top-gds top-power-sources`` on slice-14's views. Its
+stages ran on eight threads and its detailed routing on twelve, beside
+slice-14's sign-off run on seven. It was restarted twice, each time from
+the stage that a finding changed:
+
+1. Its first placement, with top-8's flow, gave the same figures as
+   top-8's (WNS -181.2 ps on the timer wheel's ``dec_expired``, the
+   refetch buses near -90 ps, TNS -8,425.8 ps). In the path report of
+   ``rf0_data[45]`` (placement parasitics, ideal clocks) the three BUFx4
+   took 482 ps from the slice pin to the port, with 250 to 280 ps of
+   slew at the second and third repeaters' inputs: each of the first two
+   drives some 160 um of M7 over a slice. With the repeaters' masters
+   swapped on that database, the worst refetch slack was:
+
+   .. code-block:: text
+
+      north band   channel   south band   worst refetch slack
+      BUFx4        BUFx4     BUFx4        -92.8 ps
+      BUFx4f       BUFx4f    BUFx4f       -31.5 ps
+      BUFx8        BUFx8     BUFx8        -30.8 ps
+      BUFx6f       BUFx6f    BUFx4        +6.9 ps
+      BUFx6f       BUFx6f    BUFx6f       +11.6 ps
+      BUFx12f      BUFx6f    BUFx6f       +22.4 ps
+      BUFx12f      BUFx12f   BUFx12f      +32.8 ps
+
+   The flow now plants BUFx12f in the north band and BUFx6f in the
+   channel and the south band: the channel window, the fullest, gets
+   0.54 um a bit against BUFx4's 0.378 um. Placement then gave the
+   buses +20.2 ps and TNS -265.5 ps; the scan outputs of the north-east
+   slice came next (``scan_out[5]`` -51.6 ps).
+2. Its first global route on that placement ended at -157.6 ps
+   (``rf1_data[15]``), TNS -536.5 ps. Repair had put BUFx16f ``wire``
+   buffers on the buses' long nets, which run over the slices where no
+   row lies, and the legaliser moved them to the nearest rows, at the
+   die's east edge up to 45 um off the path: ``rf1_data[15]`` went from
+   x 242 um out to x 283 to 287 um and back on both long nets. Of the 260
+   bits, 61 ran about 190 um further than their chain's direct length.
+   The flow now holds the chains' nets against new buffers in both
+   global-route repairs (their repeaters may still be resized), and the
+   global route was run again from the tree's database.
+
+.. code-block:: text
+
+   stage (flow's own reports)         setup WNS (SS)                     hold WNS (FF)
+   placement                          -181.2 ps (dec_expired, +4.5 ps
+                                      after the global route), TNS
+                                      -265.5 ps; buses +20.2 ps
+   tree, after repair                 -50.9 ps (scan_out[5]), TNS         +8.7 ps, 861 hold buffers
+                                      -132.9 ps
+   second global route                -120.5 ps, TNS -214.4 ps            -0.5 ps
+   repair on that route               -51.3 ps (u_slice1/in_tvalid),      +7.9 ps, overflow 0
+                                      one endpoint; rf1_valid +107.9 ps
+
+   hub density (share of each 2 um of spine, y in um)
+   y                       176   178   180   182   184   186   188
+   top-9, placed            70    72    67    67    75    67    62
+   top-9, after the tree    76    80    77    74    86    75    70
+
+The refetch chains now run within 5.4 um of their direct length. The
+worst path after the global route is the east ingress valid, as in
+top-5: ``in1_tvalid`` to ``u_slice1/in_tvalid`` passes a BUFx16f that
+repair put in the band, with a 121.3 ps hop to the planted repeater.
+On the global route the slices' clock pins were reached at 157.5 to
+166.6 ps and the top's registers at 480.2 to 546.0 ps (mean 527.3 ps);
+the global route took 843 s, 0 overflow, 613,145 um of wire.
+
+Detailed routing on twelve threads, six passes as pinned (4,334 s,
+17.1 GB peak):
+
+.. code-block:: text
+
+   pass        0       1       2      3      4      5      end
+   violations  21,065  10,917  9,796  5,665  4,704  4,356  3,903
+
+   router's report at the end, by place
+   markers  where
+   2,817    the hub level with the channel, y 165 to 200 um, across the
+            spine's width (1,372 of them between y 175 and 180 um)
+     900    the west edge's pins in the bands
+     106    the west edge's pins in the channel
+      52    the east edge's pins
+      28    elsewhere
+   by type: end-of-line keep-out 1,465, short 1,207, spacing 513,
+   cut spacing 386, end-of-line spacing 282
+
+That is 2,264 fewer than top-5 after its ninth pass, in six passes; the
+hub level with the channel is what is left, as before. The ECO's threshold
+swaps (125 drivers for slew, 29 cells for setup) took the extracted setup
+slack from -77.9 to +1.7 ps in the flow's own view; hold there stood at
+-6.6 ps. SLVT: 1,167 of 20,652 top cells (5.7%).
+
+The whole sign-off run on top-9's finished database (``signoff run
+signoff/rtb_top.toml -j 8 --record``, 2,236 s beside the project's own
+checks and the start of top-10 below) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtb_top (not signed off): 16 passed; failed: gatesim,
+   equiv, rtl, structure, crossings, power; open: routing, ir, drc, lvs,
+   slack, clocks, electrical
+
+Two flow faults, both new since top-5, account for the six failures:
+
+* Structure: 391 combinational loops and 391 nets with drivers that can
+  fight, one for each output port with a repeater chain (top-7's change).
+  The chain moved the port to a new last net but left the port's name on
+  the driver's net, and the written netlist joins a net to the port of
+  the same name: each port then had its old driver and its chain's last
+  buffer, and a loop through the chain. Equivalence (383 of 968 outputs
+  and 178 registers differ from the synthesised netlist), the RTL
+  comparison (the same against the RTL), the gate-level simulation and the
+  power run (Verilator: "Wire inputs its own output") fail from it, and
+  the drop analysis, which needs the power run, could not run. Renaming
+  the nets on top-9's final database and writing the netlist again (a
+  look outside the flow, at ``eg_tdata[0]`` only) left that port one
+  driver, its chain's last buffer. The flow now gives the port's name to
+  the chain's last net.
+* Crossings: scan chain 17 ended on ``u_ring_node.u_ready_sync.meta``,
+  a synchroniser's first stage, after ``u_ack_sync.meta``, another one.
+  The stitcher swapped the last two flops, which served only while one
+  of them was no first stage. It now ends each chain on its last flop
+  that is none.
+
+The open checks:
+
+.. code-block:: text
+
+   check        top-5 (pass 8, slice-12)           top-9 (six passes, slice-14)
+   routing      6,095 markers                      3,835 markers
+   lvs          144 shorts                         115 shorts
+   drc          474 markers                        682 markers (M4.AUX.3 156, the
+                                                   first listed at the west edge)
+   slack        setup +10.7 ps; hold -10.8 ps      setup -14.4 ps at SS (u_slice1's
+                at FF (ev_data[9], 5 endpoints)    scan_out[3] to scan_out[7], 5 of 986
+                                                   port endpoints); hold +1.1 ps at FF
+   clocks       TT slew 219.5 ps, 19 pins          TT slew 168.7 ps, 19 pins
+                                                   (ev_credit_valid[2] leaf)
+   electrical   290 slew pins, worst 514.9 ps      25 slew pins at SS, worst 408.9 ps
+                                                   (rf0_repeater12_2/A); 2 pins over
+                                                   capacitance (24.65 of 23.04 fF)
+   ir           2.78% VDD, 2.54% VSS               not run (no power figure, above)
+
+The output chains took the slew misses from 290 pins to 25. Of the 25,
+17 are refetch repeater inputs, now that repair puts no buffer on their
+nets: 17 of the 780 long nets, up to 409 ps at SS where the rest stay
+under 320 ps, which points at those nets' routes more than at the
+repeaters' strength (``rf1_repeater225_1/A``, 394 ps, is driven by a
+BUFx12f); the routes were not examined. The others are the wheel's macro
+clock buffers' inputs (361 and 357 ps), four of ``u_slice0``'s scan
+inputs, a clock gate's output and the first repeater of one output
+chain. Hold is met at
+every corner for the first time at the top. Lock, placement, grid, size,
+parasitics, design, corners, macros, constraints, exceptions, SDC, the
+bench, coverage (97.96% of lines, 97.59% of branches) and the mutant draw
+(29 of 30; control 100%) pass.
+
+The project's own checks on top-9's outputs: the flat timing runs failed,
+as they must, on the renamed nets (1,951 loaded drivers without
+parasitics: the netlist and the SPEF disagree); skew inside a slice 74.1
+ps at SS and 56.4 ps at FF, skew across levels 93.8 ps at SS and 99.8 ps
+at FF (limit 100), insertion 583.1 ps at SS (limit 595); the slice's own
+insertion 416.8 ps at SS against the plan's 330 ps; SLVT 4.81% of 223,311
+cells; idle standard-cell power 9.73% of full load (7.965 of 81.900 mW);
+the top's starting utilization 51.73% as before.
