@@ -290,6 +290,26 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (router); 0 on the deck's sampled windows
      - 50,665
      - clones' SE pins on scan-enable leaf nets; electrical passes (see the third sign-off record)
+   * - slice-13
+     - rtb_slice
+     - GDS and a whole sign-off run: SIGNOFF PASS
+     - +1.1 at sign-off
+     - 0
+     - +7.1 at sign-off (FF)
+     - 0
+     - 0 (router)
+     - 50,665
+     - slice-12's sources rebuilt on a new machine; router passes differ from slice-12's
+   * - slice-14
+     - rtb_slice
+     - GDS and a whole sign-off run: SIGNOFF PASS
+     - +1.1 at sign-off
+     - 0
+     - +7.1 at sign-off (FF)
+     - 0
+     - 0 (router)
+     - 50,665
+     - slice-13 repeated exactly on the next machine; the top's views come from it
    * - top-3
      - rtb_top
      - GDS of the first detailed-routing pass; sign-off run stopped
@@ -330,3 +350,23 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 24,305 after pass 0
      -
      - scan flops before placement, output port chains, M7 every 5.4 um over the slices; repair buffers for the refetch chains 45 um off their path in full windows
+   * - top-8
+     - rtb_top
+     - detailed routing pass 5, cut off by a machine change
+     - -84.8 at global route
+     - -1,005.4
+     - +2.8 (FF)
+     - 0
+     - 8,882 after pass 4
+     -
+     - top-7's flow, routing pinned at 12 threads and six passes, legalisation up to 100 um; refetch buses decide slack
+   * - top-9
+     - rtb_top
+     - GDS of six detailed-routing passes, swap ECO, whole sign-off run
+     - -14.4 at sign-off
+     - -41.1
+     - +1.1 at sign-off (FF)
+     - 0
+     - 3,835 at sign-off (3,903 from the router)
+     - 20,699
+     - refetch repeaters BUFx12f and BUFx6f, no repair buffers on their nets; output chains misnamed (structure, equivalence fail) and chain 17 on a synchroniser

@@ -848,11 +848,17 @@ parasitics, design, corners, macros, constraints, exceptions, SDC, the
 bench, coverage (97.96% of lines, 97.59% of branches) and the mutant draw
 (29 of 30; control 100%) pass.
 
-The project's own checks on top-9's outputs: the flat timing runs failed,
-as they must, on the renamed nets (1,951 loaded drivers without
-parasitics: the netlist and the SPEF disagree); skew inside a slice 74.1
-ps at SS and 56.4 ps at FF, skew across levels 93.8 ps at SS and 99.8 ps
-at FF (limit 100), insertion 583.1 ps at SS (limit 595); the slice's own
-insertion 416.8 ps at SS against the plan's 330 ps; SLVT 4.81% of 223,311
-cells; idle standard-cell power 9.73% of full load (7.965 of 81.900 mW);
-the top's starting utilization 51.73% as before.
+The project's own checks on top-9's outputs (``make own-checks``) ended
+``own-checks FAIL: flat_timing clock_tree utilization_rtb_top idle_power
+scan_top``. The flat timing, clock and idle-power runs failed their
+parasitics count, as they must: 1,951 loaded drivers without parasitics
+and 782 partly without, on the nets that the netlist and the SPEF name
+differently. The top's scan shift passed 10 of 18 chains; chains 0 to 7,
+whose scan outputs leave through output chains, had every bit wrong. The
+figures those runs printed, on partial parasitics: skew inside a slice
+74.1 ps at SS and 56.4 ps at FF, skew across levels 93.8 ps at SS and
+99.8 ps at FF (limit 100), insertion 583.1 ps at SS (limit 595), the
+slice's own insertion 416.8 ps at SS against the plan's 330 ps, idle
+standard-cell power 9.73% of full load (7.965 of 81.900 mW). SLVT share
+4.81% of 223,311 cells passes, and the top's starting utilization stays
+at 51.73%.
