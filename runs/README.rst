@@ -370,3 +370,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 3,835 at sign-off (3,903 from the router)
      - 20,699
      - refetch repeaters BUFx12f and BUFx6f, no repair buffers on their nets; output chains misnamed (structure, equivalence fail) and chain 17 on a synchroniser
+   * - top-10
+     - rtb_top
+     - GDS of six detailed-routing passes, swap ECO, whole sign-off run
+     - +1.3 at sign-off
+     - 0
+     - -1.1 at sign-off (FF)
+     - 0
+     - 4,023 at sign-off (4,081 from the router)
+     - 20,722
+     - top-9 with output chains named and chain 17 off the synchroniser; structure, equivalence, crossings, power pass; IR 2.37% / 4.44%

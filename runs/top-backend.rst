@@ -862,3 +862,92 @@ slice's own insertion 416.8 ps at SS against the plan's 330 ps, idle
 standard-cell power 9.73% of full load (7.965 of 81.900 mW). SLVT share
 4.81% of 223,311 cells passes, and the top's starting utilization stays
 at 51.73%.
+
+
+Run top-10: top-9 with the two faults fixed
+-------------------------------------------
+
+Top-10 ran ``make top-gds`` from synthesis in a build folder of its own
+(beside top-9's sign-off run), on slice-14's views, with the two fixes
+above: each output chain's last net takes its port's name, and each scan
+chain ends on its last flop that is no synchroniser first stage (chain 17
+now ends on ``u_ring_node.resp_rdata[26]``). Stages ran on eight threads
+and detailed routing on twelve. The written netlist now has one driver on
+``eg_tdata[0]``, its chain's last buffer.
+
+.. code-block:: text
+
+   stage (flow's own reports)         setup WNS (SS)                     hold WNS (FF)
+   placement                          -181.2 ps (dec_expired), TNS
+                                      -265.5 ps, as top-9
+   tree, after repair                 -50.9 ps (scan_out[5]), TNS         +8.6 ps
+                                      -133.0 ps
+   second global route                -42.5 ps, TNS -65.3 ps              -3.6 ps
+   repair on that route               -48.0 ps (u_slice1/in_tvalid),      +6.0 ps, overflow 0
+                                      TNS -62.9 ps; rf1_data[37] -10.4 ps
+   ECO (extracted, swaps only)        -69.2 -> +1.5 ps                    -6.5 ps
+   SLVT share of the top              5.6% of 20,675 cells after the ECO
+
+   detailed routing (12 threads, 3,933 s, 17.2 GB peak)
+   pass        0       1       2       3      4      5      end
+   violations  20,654  11,204  10,042  5,743  4,889  4,345  4,081
+
+   router's report at the end, by place
+   markers  where
+   2,936    the hub level with the channel, y 165 to 200 um
+     947    the west edge's pins in the bands
+      99    the west edge's pins in the channel
+      57    the east edge's pins
+      42    elsewhere
+
+The names alone changed the order in which the tools take the nets, so
+the run does not repeat top-9 exactly; the router ended 178 violations
+higher. Stage times: 31 s (scan), 118 s (tree), 619 s (global route),
+3,933 s (detailed route), 41 s (ECO), 37 s (finish), 21 s (GDS).
+
+The whole sign-off run on top-10's finished database (``signoff run
+signoff/rtb_top.toml -j 8 --record``, 2,714 s beside the project's own
+checks and a CI run) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtb_top (not signed off): 16 passed; failed: gatesim,
+   equiv, rtl, structure, crossings, power; open: routing, ir, drc, lvs,
+   slack, clocks, electrical
+
+The six failures are each the one item "nothing fails under the pending
+row: remove the row": structure, equivalence with the synthesised
+netlist and with the RTL, gate-level simulation, power and crossings now
+pass in everything else, and their rows written for top-9 have been
+removed. The RTL comparison rests on 20,000 random cycles for 8 of its
+16,390 compare points (``s_ev_data`` bits), the rest proved.
+
+.. code-block:: text
+
+   check        top-9                              top-10
+   routing      3,835 markers                      4,023 markers
+   lvs          115 shorts                         117 shorts
+   drc          682 markers                        765 markers (M4.AUX.3 166, M4.S.1 154)
+   slack        setup -14.4 ps at SS; hold         setup +1.3 ps at SS, met at every
+                +1.1 ps at FF                      corner; hold -1.1 ps at FF (2 of
+                                                   11,225 endpoints, u_egress.half_beat[139])
+   clocks       TT slew 168.7 ps, 19 pins          TT slew 179.1 ps, 19 pins; port skew 43.1 ps
+   electrical   25 slew pins, worst 408.9 ps       20 slew pins at SS, worst 433.5 ps
+                                                   (rf0_repeater66_2/A); 2 over capacitance
+   ir           not run                            2.37% VDD (16.6 mV), 4.44% VSS (31 mV),
+                                                   fed at the 50 um bumps, 237.0 mW
+
+Lock, placement, grid, size, parasitics, design, corners, macros,
+constraints, exceptions, SDC, levels, goals, the bench, coverage (97.96%
+of lines, 97.59% of branches) and the mutant draw (29 of 30) pass.
+
+The project's own checks on top-10's outputs (``make own-checks``), every
+driver now with parasitics: flat setup -13.7 ps at SS on ``in1_tuser[57]``
+into ``u_slice1``'s ingress registers (TNS -45.5 ps), where sign-off,
+timing the slice through its view, meets setup; flat hold -1.1 ps at FF on
+sign-off's two egress endpoints; skew inside a slice 74.1 ps at SS and
+56.4 ps at FF; skew across levels 84.6 ps at SS and 90.6 ps at FF (limit
+100); insertion 576.8 ps at SS (limit 595); the slice's own insertion
+416.8 ps at SS against the plan's 330 ps; SLVT 4.80% of 223,334 cells;
+idle standard-cell power 9.69% of full load (7.964 of 82.224 mW); the
+top's starting utilization 51.73%.
