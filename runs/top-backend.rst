@@ -949,5 +949,9 @@ sign-off's two egress endpoints; skew inside a slice 74.1 ps at SS and
 56.4 ps at FF; skew across levels 84.6 ps at SS and 90.6 ps at FF (limit
 100); insertion 576.8 ps at SS (limit 595); the slice's own insertion
 416.8 ps at SS against the plan's 330 ps; SLVT 4.80% of 223,334 cells;
-idle standard-cell power 9.69% of full load (7.964 of 82.224 mW); the
-top's starting utilization 51.73%.
+idle standard-cell power 9.69% of full load (7.964 of 82.224 mW); all 18
+top scan chains shift through the final netlists of both levels. The run
+ended ``own-checks FAIL: flat_timing clock_tree utilization_rtb_top``:
+the flat setup and hold misses above, the slice's own insertion over the
+plan's budget, and the top's starting utilization of 51.73%, each in
+``signoff/pending``.
