@@ -129,7 +129,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) slice-gds slice-scan-sim || failed="$$failed slice-flow"; \
 	signoff run signoff/rtb_slice.toml || failed="$$failed signoff-rtb_slice"; \
-	$(MAKE) top-gds top-power-sources || failed="$$failed top-flow"; \
+	$(MAKE) top-gds top-views top-power-sources || failed="$$failed top-flow"; \
 	signoff run signoff/rtb_top.toml || failed="$$failed signoff-rtb_top"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -47,11 +47,11 @@ proc load_design {input} {
 }
 
 # Functional constraints with scan_en left free, so that the shift paths
-# get hold repair. Sign-off holds scan_en constant in both of its modes
-# (0 in the functional SDC, 1 in the shift SDC), so it times no path that
-# starts at that port; the flow's setup check from it at the functional
-# period is no sign-off path, and repair spent itself on it at the top
-# (top-1: clock gates' SE pins, TNS -106,651 ps). Its hold stays timed.
+# get hold repair. Sign-off holds scan_en at 0 in its functional mode and
+# times it as a plain input only in the shift mode, at the 10 ns shift
+# period. A setup check from it at the functional period is no sign-off
+# path, and repair spent itself on it at the top (top-1: clock gates' SE
+# pins, TNS -106,651 ps), so only its hold stays timed here.
 proc read_constraints {} {
   global sdc_func
   read_sdc $sdc_func

@@ -8,8 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan shift is on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a plain input here, under its port budget below, so the
+# enable network to every scan flop and clock gate gets setup and hold
+# checks. Capture paths are timed as well, at the shift period.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

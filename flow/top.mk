@@ -95,3 +95,33 @@ top-gds: top-finish
 	@$(STAMP) $(TOP)/6_final.gds $(TOP)/6_final.def $(SLICE_LEF) $(SLICE_GDS) flow/top_gds.py -- \
 	  $(TIMED) $(TOP)/6_gds.time $(PYTHON_EXE) flow/top_gds.py $(TOP)/6_final.def $(SLICE_LEF) $(SLICE_GDS) \
 	    $(TOP)/6_final.gds $(TOP)/layout.png
+
+## Hand-off views of the routed top
+
+# LEF, a Liberty model a corner (each in a session of its own), the
+# stand-alone constraints of both modes, and the netlist, parasitics and
+# layout beside them
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef flow/top_views.tcl $(KIT) $(TOP_SDC)
+
+.PHONY: top-views
+top-views: top-gds
+	@mkdir -p $(TOP_VIEWS)
+	@$(STAMP) $(TOP_VIEWS)/rtb_top.lef $(TOP)/6_final.odb flow/top_views.tcl $(KIT) -- \
+	  env $(TOP_BACK_ENV) INPUT=$(TOP)/6_final.odb OUT_DIR=$(TOP_VIEWS) VIEW=lef \
+	    $(OPENROAD) -log $(TOP_VIEWS)/lef.log flow/top_views.tcl
+	@for view in ss tt ff; do \
+	  $(STAMP) $(TOP_VIEWS)/rtb_top_$$view.lib $(TOP_VIEW_INPUTS) $(SLICE_VIEWS)/rtb_slice_$$view.lib -- \
+	    env $(TOP_BACK_ENV) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUT_DIR=$(TOP_VIEWS) VIEW=$$view \
+	    $(OPENROAD) -log $(TOP_VIEWS)/$$view.log flow/top_views.tcl || exit 1; \
+	done
+	@for mode in func shift; do \
+	  $(STAMP) $(TOP_VIEWS)/rtb_top.$$mode.sdc $(TOP_VIEW_INPUTS) -- \
+	    env $(TOP_BACK_ENV) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUT_DIR=$(TOP_VIEWS) VIEW=$$mode \
+	    $(OPENROAD) -log $(TOP_VIEWS)/$$mode.log flow/top_views.tcl || exit 1; \
+	  ! grep -q "signoff" $(TOP_VIEWS)/rtb_top.$$mode.sdc || { echo "$(TOP_VIEWS)/rtb_top.$$mode.sdc still names the helper"; exit 1; }; \
+	done
+	@ln -sf ../6_final.v $(TOP_VIEWS)/rtb_top.v
+	@ln -sf ../6_final.spef $(TOP_VIEWS)/rtb_top.spef
+	@ln -sf ../6_final.gds $(TOP_VIEWS)/rtb_top.gds
+	@ls $(TOP_VIEWS)

@@ -48,14 +48,14 @@ set ram_height [um [$ram_master getHeight]]
 # Spine width. At the first synthesis the top's cells took 2,176.53 um2,
 # and the two fakeram7_256x32 add 2 x 8.36 x 42 = 702.24 um2, so at 53% the
 # spine needs 5,431.6 um2. The spine runs from band to band, two slices and
-# the channel high: with the 160.65 um slice, 2 x 160.65 + 10.148 = 331.448
-# um. That gives 5,431.6 / 331.448 = 16.388 um, rounded up to 304 sites
+# the channel high: with the 160.65 um slice and a channel of at most 10 um,
+# 2 x 160.65 + 10 = 331.3 um. That gives 5,431.6 / 331.3 = 16.395 um, rounded up to 304 sites
 # (16.416 um, 52.9%), the first width at which the east slices' M5 pins land
 # on track. The script repeats this with the slice outline it reads.
 set synth_cell_area 2176.53
 set target_utilization 0.53
 set band_min 20.0
-set channel_min 10.0
+set channel_max 10.0
 
 # Pins on track: a track's centre line must run through the pin. The miss
 # is the distance from the pin's centre to the nearest track, in nm.
@@ -133,7 +133,7 @@ if {[lsort [dict keys $slices]] ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
 # Outline. A provisional die gives the track grid for the searches below,
 # and the final one replaces it.
 set die_width [expr {2 * $slice_width + 40}]
-set die_height [expr {2 * ($slice_height + $band_min + 1) + $channel_min}]
+set die_height [expr {2 * ($slice_height + $band_min + 1) + $channel_max}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -141,7 +141,12 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 set south_y [first_on_track [dict get $slices u_slice2] 0 $band_min MX]
 set channel_y0 [expr {$south_y + $slice_height}]
-set north_y [first_on_track [dict get $slices u_slice0] 0 [expr {$channel_y0 + $channel_min}] R0]
+# The search runs upwards over one track period, so it starts one period
+# below the highest origin that keeps the channel within its 10 um.
+set north_y [first_on_track [dict get $slices u_slice0] 0 [expr {$channel_y0 + $channel_max - 0.191}] R0]
+if {$north_y - $channel_y0 > $channel_max + 1e-6} {
+  error [format "channel %.3f um is over %.1f um" [expr {$north_y - $channel_y0}] $channel_max]
+}
 set channel_y1 $north_y
 set spine_y0 $south_y
 set spine_y1 [expr {$north_y + $slice_height}]
