@@ -78,9 +78,10 @@ until then.
 
 A beat of a packet that was interrupted by a core reset may still be
 offered after the reset. Every pair is closed then, so ingress accepts and
-discards such beats up to and including the next ``tlast``. The TCP engine
-must not open a pair of a slice until the interrupted packet's ``tlast``
-has been accepted on that slice's port. A complete packet that starts
+discards such beats up to and including the next ``tlast`` and counts them
+as one packet in ``DROPPED``. The TCP engine must not open a pair of a
+slice until the interrupted packet's ``tlast`` has been accepted on that
+slice's port. A complete packet that starts
 after the reset is handled normally.
 
 ``ring_rst_n`` is synchronised inside the block on ``ring_clk``. From the
@@ -88,6 +89,8 @@ third ``ring_clk`` cycle after ``ring_rst_n`` is sampled low, and while the
 ring domain is in reset, ``ring_out_valid`` is low and incoming ring
 packets are dropped. The core runs on. A register access in progress when
 the ring is reset completes inside the core, and its response is lost.
+Ring packets that arrive before the second ``ring_clk`` cycle after
+``ring_rst_n`` is sampled high are dropped.
 
 Event link
 ----------
@@ -135,8 +138,8 @@ ACK      open        see below
 ACK      other       ignored
 close    open        state closing; every packet of the pair is freed; a
                      close credit is returned once the pair's list is empty
-                     and no packet of the pair is arriving on ingress; the
-                     pair is then closed
+                     and no stored packet of the pair is still arriving
+                     on ingress; the pair is then closed
 close    other       ignored
 =======  ==========  ======================================================
 
@@ -145,8 +148,9 @@ leaves it. When the edge moves by ``n`` bytes, a release credit of ``n``
 bytes is returned. If any of flags bits 2:0 is set, the event's blocks 0
 and 1, each where its flag is set, replace the stored ones, and block 2 is
 not kept. (An event whose only valid block is block 2 therefore leaves the
-pair with no blocks.) Otherwise the stored blocks are kept. Every block
-whose ``end`` is not after the new edge is then dropped.
+pair with no blocks.) With ``SACK_BLOCKS`` of 3 or 4, all three of the
+event's blocks replace the stored ones. Otherwise the stored blocks are
+kept. Every block whose ``end`` is not after the new edge is then dropped.
 
 The first hole of a pair runs from ``E`` to the lowest ``start`` among its
 blocks that is after ``E``, or to ``E + 1`` when it has no such block. An
@@ -180,6 +184,8 @@ event was accepted: an event accepted on the edge that ends cycle 0 gives
 ``ev_credit_valid`` high in cycle 7. An ACK that does not move the edge
 gives no credit. A close credit goes out in the first cycle in which its
 lane carries no release or open credit, after the pair's list is empty.
+For a pair whose list is empty, the close credit leaves 13 cycles after the
+close is accepted when its lane is free.
 The TCP engine may send a pair's first beat only after the pair's open
 credit, and may reopen a pair only after its close credit.
 
@@ -203,7 +209,9 @@ bits        field     meaning (first beat only)
 A packet is stored when its pair is open at its first beat. Its bytes go
 to the payload ring and one descriptor is written when its last beat is
 accepted. A packet of a pair that is closed or closing at its first beat
-is accepted and discarded whole.
+is accepted and discarded whole. A packet whose bytes are all before the
+edge when its last beat is accepted is freed at the pair's next edge move
+or at its close.
 
 Rate rules:
 
@@ -253,12 +261,15 @@ A packet is replayed on egress when it is still in the ring by the rule
 above, and otherwise requested on the slice's refetch port. When a line is
 found to be overwritten while a replay is in progress, the replay ends with
 an abort beat and the rest of the packet is requested on the refetch port.
+The abort beat and that request can leave in either order.
 
 Egress
 ------
 
 ``eg_*`` carries replayed packets from all slices, one whole packet at a
-time. Slices are served in round-robin order by packet.
+time. Slices 0 and 1 are merged by packet in turn, and so are slices 2 and
+3, and the two halves again in turn, so a busy slice waits for at most
+three other packets.
 
 ==========  ========  ======================================================
 bits        field     meaning (same on every beat of a packet unless noted)
@@ -368,7 +379,8 @@ Registers
 address    name         kind  reset         meaning
 =========  ===========  ====  ============  =================================
 0x0000     ID           RO    0x57525442    block identifier
-0x0004     RTO          RW    0x0010        timer value in ticks, bits 15:0
+0x0004     RTO          RW    0x0010        timer value in ticks, bits 15:0,
+                                            bits 31:16 read as zero
 0x0008     EXPIRIES     RC    0             timer expiries sent to slices
 0x0100+k*  STORED       RC    0             packets stored by slice k
 0x0104+k*  DROPPED      RC    0             packets discarded by slice k
@@ -383,5 +395,6 @@ values on a core reset, and a ring reset leaves them. STORED counts every
 packet whose first beat found its pair open, including one whose pair
 closed while it arrived. REPLAYS counts a packet when its first beat leaves
 on egress, including a replay that aborts at that beat. RC registers count
-up to 0xFFFFFFFF and stay there. A write of any value clears them. A register
-read in the same core cycle as a count returns the value before it.
+up to 0xFFFFFFFF and stay there. A write of any value clears them, and a
+read leaves them unchanged. A register read in the same core cycle as a
+count returns the value before it.

@@ -109,9 +109,9 @@ slice registers           packet, replay, refetch and abort counters and the
 Event pipeline
 ~~~~~~~~~~~~~~
 
-An event is accepted on the pins in cycle 0 and returns its credit on the
-pins in cycle 7, two cycles inside the limit of 9. The two spare cycles are
-kept for the ECO revision's longer routes.
+An event is accepted on the pins in cycle 0 and returns its release or open
+credit on the pins in cycle 7, two cycles inside the limit of 9. The two
+spare cycles are kept for the ECO revision's longer routes.
 
 ====  ==========  ============================================================
 edge  where       stage
