@@ -44,18 +44,18 @@ module rtb_xprop_tb;
   );
 
   // Control outputs, judged from the end of the reset sweep on
-  logic [12:0] control;
-  assign control = {in_tready, ev_ready, ev_credit_valid, eg_tvalid, rf_valid[0], rf_valid[1], rf_valid[2], ring_out_valid};
+  logic [14:0] control;
+  assign control = {in_tready, ev_ready, ev_credit_valid, eg_tvalid, rf_valid, ring_out_valid};
 
   integer cycle = 0;
   integer unknown = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle > 300 && cycle < 2000 && ((^control) === 1'bx || (^rf_valid) === 1'bx)) begin
+    if (cycle > 300 && cycle < 2000 && (^control) === 1'bx) begin
       unknown <= unknown + 1;
       if (unknown < 5) begin
-        $display("XPROP unknown control output at cycle %0d: %b rf_valid %b", cycle, control, rf_valid);
+        $display("XPROP unknown control output at cycle %0d: %b", cycle, control);
       end
     end
   end
