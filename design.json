@@ -65,7 +65,8 @@
       "tb/rtb_tb_drivers.svh",
       "tb/rtb_tb_checks.svh",
       "tb/rtb_tb_tests.svh",
-      "tb/rtb_tb_tests_more.svh"
+      "tb/rtb_tb_tests_more.svh",
+      "tb/rtb_tb_tests_rate.svh"
     ],
     "inc": [
       "."
@@ -83,7 +84,9 @@
       "+test=ring_rst",
       "+test=idle",
       "+test=regs",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=rate",
+      "+test=rate_four"
     ]
   },
   "spec": "doc/interface.rst",

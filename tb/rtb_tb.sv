@@ -133,6 +133,7 @@ module rtb_tb;
   `include "tb/rtb_tb_checks.svh"
   `include "tb/rtb_tb_tests.svh"
   `include "tb/rtb_tb_tests_more.svh"
+  `include "tb/rtb_tb_tests_rate.svh"
   `undef RTB_TB_BODY
 
   // Resets
@@ -203,6 +204,8 @@ module rtb_tb;
       "idle":      test_idle_wake();
       "regs":      test_registers();
       "wrap":      test_ring_wrap();
+      "rate":      test_rate();
+      "rate_four": test_rate_four();
       default:     bench_fail($sformatf("unknown test name %s", test_name));
     endcase
     finish_run();
