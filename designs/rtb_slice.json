@@ -53,7 +53,8 @@
       "tb/rtb_tb_drivers.svh",
       "tb/rtb_tb_checks.svh",
       "tb/rtb_tb_tests.svh",
-      "tb/rtb_tb_tests_more.svh"
+      "tb/rtb_tb_tests_more.svh",
+      "tb/rtb_tb_tests_close.svh"
     ],
     "inc": [
       "."

@@ -210,7 +210,7 @@ package rtb_model_pkg;
   endclass
 
   // A replay trigger from an ACK with flags bit 3. The close credit cycle of
-  // its pair ends it for every replay offered later.
+  // its pair ends it for every replay that begins later.
   class trigger_c;
     longint    cycle;
     longint    lines;
@@ -277,6 +277,7 @@ package rtb_model_pkg;
     int        close_count;
     bit        close_wait_tlast;
     longint    close_deadline;
+    longint    last_close_credit;
     // walks of ACK triggers, by packet serial number
     int        next_serial;
     int        walk_from[$];
@@ -298,6 +299,7 @@ package rtb_model_pkg;
       index = i;
       state = ST_CLOSED;
       close_cycle = NEVER;
+      last_close_credit = NEVER;
     endfunction
 
     function bit [31:0] hole_end();
@@ -371,8 +373,6 @@ package rtb_model_pkg;
     int        eg_index;
     bit        eg_timer;
     bit [31:0] eg_edges[$];
-    // first cycle of the oldest valid still held on egress or refetch
-    longint    oldest_offer;
     abort_c    abort_q[$];
     refetch_c  rf2_q[$];
     longint    credit_count;
@@ -399,6 +399,7 @@ package rtb_model_pkg;
         ps.closing_pkts.delete();
         ps.state = ST_CLOSED;
         ps.close_cycle = NEVER;
+        ps.last_close_credit = cyc;
         ps.close_wait_tlast = 0;
         ps.triggers.delete();
         ps.last_exact = null;
@@ -626,13 +627,12 @@ package rtb_model_pkg;
       end
     endfunction
 
-    // Triggers and timer periods ended by a close credit can still explain a
-    // replay whose valid was raised before that credit and is held now
-    function void prune_closed(pair_c ps);
+    // Triggers and timer periods ended by a close credit explain no later replay
+    function void prune_closed(pair_c ps, longint cyc);
       for (int i = ps.triggers.size() - 1; i >= 0; i--)
-        if (ps.triggers[i].close_credit_cycle < oldest_offer) ps.triggers.delete(i);
+        if (ps.triggers[i].close_credit_cycle < cyc) ps.triggers.delete(i);
       for (int i = ps.timer_recs.size() - 1; i >= 0; i--)
-        if (ps.timer_recs[i].close_credit_cycle < oldest_offer) ps.timer_recs.delete(i);
+        if (ps.timer_recs[i].close_credit_cycle < cyc) ps.timer_recs.delete(i);
     endfunction
 
     function void add_unique(ref int q[$], input int v);
@@ -666,7 +666,7 @@ package rtb_model_pkg;
             ps.last_exact = null;
             ps.walk_uncertain = 0;
             ps.epoch_valid = 0;
-            prune_closed(ps);
+            prune_closed(ps, cyc);
             expect_credit(k, cyc + CREDIT_DELAY, make_credit(pair, CR_OPEN, 0));
           end
         end
@@ -862,7 +862,9 @@ package rtb_model_pkg;
         if (pk.data.size() == 1) s.bubble_edge = cyc + 1;
         ps = pairs[pk.pair];
         if (pk.stored) begin
-          if (by_key.exists({pk.pair[7:0], pk.seq}))
+          // a connection after a close credit may reuse the old one's numbers
+          if (by_key.exists({pk.pair[7:0], pk.seq})
+              && !(by_key[{pk.pair[7:0], pk.seq}].freed && by_key[{pk.pair[7:0], pk.seq}].done_cycle < ps.last_close_credit))
             fail($sformatf("bench: sequence number used twice, %s", pk.name()));
           by_key[{pk.pair[7:0], pk.seq}] = pk;
           ps.arriving = null;
@@ -931,6 +933,14 @@ package rtb_model_pkg;
       end
     endfunction
 
+    // A close credit also waits for the pair's replays held in the block to
+    // leave the pins, and those wait while egress or the slice's refetch port
+    // holds a valid, so each such cycle moves the slice's close deadlines
+    function void ports_held(bit eg_valid, bit [3:0] rf_valid);
+      for (int k = 0; k < SLICES; k++)
+        if (eg_valid || rf_valid[k]) foreach (slices[k].closing[i]) slices[k].closing[i].close_deadline++;
+    endfunction
+
     function string credit_text(bit [41:0] c);
       string kn;
       case (c[9:8])
@@ -955,6 +965,7 @@ package rtb_model_pkg;
         fail($sformatf("close credit for pair %0d %0d cycles after the close, before %0d packets could be freed",
                        ps.index, cyc - ps.close_cycle, ps.close_count));
       ps.state = ST_CLOSED;
+      ps.last_close_credit = cyc;
       // the close drops every trigger that has not started
       foreach (ps.closing_pkts[i]) ps.closing_pkts[i].close_credit_cycle = cyc;
       ps.closing_pkts.delete();
@@ -1012,7 +1023,7 @@ package rtb_model_pkg;
     // Replay of pkt by an ACK trigger, on the refetch port when rf is set. An
     // exact trigger keeps only the states that explain every replay seen so
     // far, edge included. from gives the cycle in which the trigger came.
-    function bit match_trigger(pair_c ps, packet_c pk, bit rf, bit [31:0] rf_edge, longint offer,
+    function bit match_trigger(pair_c ps, packet_c pk, bit rf, bit [31:0] rf_edge, longint cyc,
                                ref bit late, output longint from);
       for (int pass = 0; pass < 2; pass++) begin
         foreach (ps.triggers[i]) begin
@@ -1021,7 +1032,7 @@ package rtb_model_pkg;
           int n;
           t = ps.triggers[i];
           if ((owed(t) > 0) != (pass == 0)) continue;
-          if (t.used.exists(pk.id) || offer > t.close_credit_cycle) continue;
+          if (t.used.exists(pk.id) || cyc > t.close_credit_cycle) continue;
           n = 0;
           foreach (t.cands[j]) begin
             bit f;
@@ -1048,13 +1059,13 @@ package rtb_model_pkg;
 
     // Replay of pkt by a timer expiry, of an ended period or of the current
     // one. from gives the earliest cycle in which the expiry can have come.
-    function bit match_timer(pair_c ps, packet_c pk, bit rf, bit [31:0] rf_edge, longint cyc, longint offer,
+    function bit match_timer(pair_c ps, packet_c pk, bit rf, bit [31:0] rf_edge, longint cyc,
                              ref bit late, output longint from);
       foreach (ps.timer_recs[i]) begin
         timer_rec_c r;
         bit ok;
         r = ps.timer_recs[i];
-        if (offer > r.close_credit_cycle) continue;
+        if (cyc > r.close_credit_cycle) continue;
         ok = 0;
         foreach (r.st_edge[j])
           if (timer_covers(r.st_edge[j], r.st_span[j], pk) && (!rf || rf_edge == r.st_edge[j])) ok = 1;
@@ -1112,22 +1123,23 @@ package rtb_model_pkg;
       if (ps.epoch_valid && timer_covers(ps.edge_seq, ps.epoch_span, pk)) edges.push_back(ps.edge_seq);
     endfunction
 
-    // A replay that begins, on egress or as a whole-packet refetch. The timer
-    // bit of the header names the kind of trigger that must explain it.
-    function bit match_replay(packet_c pk, bit timer, bit rf, bit [31:0] rf_edge, longint cyc, longint offer,
+    // A replay that begins, on egress or as a whole-packet refetch, with its
+    // first beat or request taken in cycle cyc. The timer bit of the header
+    // names the kind of trigger that must explain it.
+    function bit match_replay(packet_c pk, bit timer, bit rf, bit [31:0] rf_edge, longint cyc,
                               ref bit [31:0] edges[$], output bit late, output longint from);
       pair_c ps;
       bit hit;
       ps = pairs[pk.pair];
       late = 0;
       from = 0;
-      if (offer > pk.close_credit_cycle)
-        fail($sformatf("%s of %s offered in cycle %0d, after its pair's close credit in cycle %0d",
-                       rf ? "refetch" : "egress replay", pk.name(), offer, pk.close_credit_cycle));
+      if (cyc > pk.close_credit_cycle)
+        fail($sformatf("%s of %s began in cycle %0d, after its pair's close credit in cycle %0d",
+                       rf ? "refetch" : "egress replay", pk.name(), cyc, pk.close_credit_cycle));
       if (!timer) begin
-        hit = match_trigger(ps, pk, rf, rf_edge, offer, late, from);
+        hit = match_trigger(ps, pk, rf, rf_edge, cyc, late, from);
       end else begin
-        hit = match_timer(ps, pk, rf, rf_edge, cyc, offer, late, from);
+        hit = match_timer(ps, pk, rf, rf_edge, cyc, late, from);
         if (hit) begin
           ps.timer_replays++;
           timer_served_cycle[ps.index] = cyc;
@@ -1160,8 +1172,8 @@ package rtb_model_pkg;
       return s;
     endfunction
 
-    // Egress beats. offer is the cycle in which the beat's valid was raised.
-    function void egress_beat(longint cyc, longint offer, bit [127:0] d, bit [15:0] kp, bit last, bit [63:0] user);
+    // Egress beats
+    function void egress_beat(longint cyc, bit [127:0] d, bit [15:0] kp, bit last, bit [63:0] user);
       bit [7:0]  pair;
       bit [31:0] seq;
       int        len;
@@ -1188,7 +1200,7 @@ package rtb_model_pkg;
         pk = by_key[{pair, seq}];
         if (len != pk.len) fail($sformatf("egress length %0d, stored %s", len, pk.name()));
         if (index != 0) fail($sformatf("egress packet %s starts at beat index %0d", pk.name(), index));
-        if (!match_replay(pk, timer, 0, 0, cyc, offer, eg_edges, late, from)) begin
+        if (!match_replay(pk, timer, 0, 0, cyc, eg_edges, late, from)) begin
           if (late) fail($sformatf("egress replay of %s started %0d lines after it was written",
                                    pk.name(), slices[pk.slice].lines - pk.first_line));
           fail($sformatf("egress replay of %s with timer bit %0d that no trigger of that kind asked for: %s",
@@ -1257,8 +1269,8 @@ package rtb_model_pkg;
       else near_open++;
     endfunction
 
-    // Refetch requests. offer is the cycle in which the request's valid was raised.
-    function void refetch(longint cyc, longint offer, int k, bit [127:0] d);
+    // Refetch requests
+    function void refetch(longint cyc, int k, bit [127:0] d);
       bit [7:0]  pair;
       bit [31:0] seq;
       int        len;
@@ -1296,7 +1308,7 @@ package rtb_model_pkg;
         if (slices[k].lines - pk.first_line <= LINES_MUST_EGRESS)
           fail($sformatf("refetch port %0d: %s is still in the ring (%0d lines since it was written)",
                          k, pk.name(), slices[k].lines - pk.first_line));
-        if (!match_replay(pk, timer, 1, rf_edge, cyc, offer, edges, late, from))
+        if (!match_replay(pk, timer, 1, rf_edge, cyc, edges, late, from))
           fail($sformatf("refetch port %0d: timer bit %0d edge 0x%08h for %s matches no trigger: %s",
                          k, timer, rf_edge, pk.name(), trigger_text(pairs[pk.pair])));
         check_near(k, pk, from, near);

@@ -14,6 +14,7 @@ module rtb_egress_arb (
   input  logic [15:0]  s_rpl_keep [4],
   input  logic [3:0]   s_rpl_last,
   input  logic [63:0]  s_rpl_user [4],
+  output logic [3:0]   s_rpl_sent,
   output logic         eg_tvalid,
   input  logic         eg_tready,
   output logic [127:0] eg_tdata,
@@ -111,6 +112,18 @@ module rtb_egress_arb (
     .out_last  (eg_tlast),
     .out_data  ({eg_tuser, eg_tkeep, eg_tdata})
   );
+
+  // Beats taken on the pins, per slice and one cycle late. The gate is open
+  // in every cycle with eg_tvalid high and in the cycle after it.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s_rpl_sent <= 4'b0000;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        s_rpl_sent[k] <= eg_tvalid && eg_tready && (eg_tuser[7:6] == 2'(k));
+      end
+    end
+  end
 
   // Clock gate, open one cycle after a slice beat arrives and while any
   // stage holds one

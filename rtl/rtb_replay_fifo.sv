@@ -17,13 +17,18 @@ module rtb_replay_fifo (
   output logic [127:0] rpl_data,
   output logic [15:0]  rpl_keep,
   output logic         rpl_last,
-  output logic [63:0]  rpl_user
+  output logic [63:0]  rpl_user,
+
+  // Any held beat of this pair
+  input  logic [5:0]   probe_pair,
+  output logic         probe_hit
 );
 
   localparam int DEPTH = 3;
   localparam int ENTRY_BITS = 128 + 16 + 1 + 64;
 
   logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [DEPTH-1:0]      entry_valid;
   logic [1:0]            write_ptr;
   logic [1:0]            read_ptr;
   logic                  pop;
@@ -60,6 +65,20 @@ module rtb_replay_fifo (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && (write_ptr == 2'(i))) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop && (read_ptr == 2'(i))) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Output register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,6 +93,14 @@ module rtb_replay_fifo (
   always_ff @(posedge clk) begin
     if (pop) begin
       {rpl_user, rpl_last, rpl_keep, rpl_data} <= entry[read_ptr];
+    end
+  end
+
+  // Pair probe, the pair field is the low six bits of the user word
+  always_comb begin
+    probe_hit = rpl_valid && (rpl_user[5:0] == probe_pair);
+    for (int i = 0; i < DEPTH; i++) begin
+      probe_hit = probe_hit || (entry_valid[i] && (entry[i][ENTRY_BITS-64 +: 6] == probe_pair));
     end
   end
 

@@ -6,6 +6,8 @@
 // line, checks the packet is still in the ring before every read, and ends an
 // overwritten packet with an abort beat and a refetch of the rest. A trigger
 // that a close dropped after the pick is found gone at the load and skipped.
+// A close is handed back to the updater only once nothing of its pair is left
+// here or on its way through the egress arbiter.
 module rtb_retransmit
   import rtb_pkg::*;
 (
@@ -55,11 +57,18 @@ module rtb_retransmit
   output logic [15:0]     rpl_keep,
   output logic            rpl_last,
   output logic [63:0]     rpl_user,
+  input  logic            rpl_sent,
 
   // Refetch requests
   output logic            rf_valid,
   input  logic            rf_ready,
   output logic [127:0]    rf_data,
+
+  // Close completion
+  input  logic            cd_req,
+  input  logic [5:0]      cd_pair,
+  input  logic            cd_ack,
+  output logic            cd_clear,
 
   // Timer restart and counters
   output logic            arm_valid,
@@ -156,6 +165,7 @@ module rtb_retransmit
   logic        index_freed;
   logic        restarted;
   logic        cursor_ok;
+  logic        unacked_seen;
 
   // Descriptor under evaluation
   logic [5:0]  desc_pair;
@@ -378,7 +388,7 @@ module rtb_retransmit
           end
         end
         WALK_DONE: begin
-          arm_valid <= from_timer;
+          arm_valid <= from_timer && unacked_seen;
           state <= WALK_IDLE;
         end
         default: begin
@@ -399,9 +409,16 @@ module rtb_retransmit
       hole_end <= rpl_rd_hole_end;
       from_timer <= rpl_rd_from_head;
       restarted <= 1'b0;
+      unacked_seen <= 1'b0;
     end
     if ((state == WALK_ACT) && !freed_now && !pair_ok) begin
       restarted <= 1'b1;
+    end
+
+    // A timer walk restarts the timer only if the pair still has a packet
+    // to wait for, since an expiry with nothing unacknowledged has no effect
+    if ((state == WALK_ACT) && !freed_now && pair_ok && !acked) begin
+      unacked_seen <= 1'b1;
     end
 
     // A free of the descriptor at the walk index sends the walk back to the
@@ -596,21 +613,25 @@ module rtb_retransmit
     end
   end
 
+  logic fifo_holds;
+
   rtb_replay_fifo u_fifo (
-    .clk       (gclk),
-    .rst       (rst),
-    .push      (read_valid),
-    .push_data (read_abort ? 128'd0 : rr_data),
-    .push_keep (read_keep),
-    .push_last (read_last),
-    .push_user (read_user),
-    .count     (fifo_count),
-    .rpl_valid (rpl_valid),
-    .rpl_ready (rpl_ready),
-    .rpl_data  (rpl_data),
-    .rpl_keep  (rpl_keep),
-    .rpl_last  (rpl_last),
-    .rpl_user  (rpl_user)
+    .clk        (gclk),
+    .rst        (rst),
+    .push       (read_valid),
+    .push_data  (read_abort ? 128'd0 : rr_data),
+    .push_keep  (read_keep),
+    .push_last  (read_last),
+    .push_user  (read_user),
+    .count      (fifo_count),
+    .rpl_valid  (rpl_valid),
+    .rpl_ready  (rpl_ready),
+    .rpl_data   (rpl_data),
+    .rpl_keep   (rpl_keep),
+    .rpl_last   (rpl_last),
+    .rpl_user   (rpl_user),
+    .probe_pair (cd_pair),
+    .probe_hit  (fifo_holds)
   );
 
   // Refetch register. Both sources load it only while it is empty. The walk
@@ -671,16 +692,93 @@ module rtb_retransmit
     end
   end
 
+  // Pairs of the beats handed to the arbiter that have not left the pins,
+  // oldest first, since the arbiter keeps a slice's beats in order. It
+  // holds at most five beats of a slice and rpl_sent lags the pins by one
+  // cycle, so eight entries are enough.
+  localparam int OWED_DEPTH = 8;
+
+  logic [5:0]            owed_pair [OWED_DEPTH];
+  logic [OWED_DEPTH-1:0] owed_valid;
+  logic [OWED_DEPTH-1:0] owed_match;
+  logic [2:0]            owed_write;
+  logic [2:0]            owed_read;
+  logic                  handed;
+
+  assign handed = rpl_valid && rpl_ready;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      owed_valid <= '0;
+      owed_write <= 3'd0;
+      owed_read <= 3'd0;
+    end else begin
+      if (handed) begin
+        owed_write <= owed_write + 3'd1;
+      end
+      if (rpl_sent) begin
+        owed_read <= owed_read + 3'd1;
+      end
+      for (int i = 0; i < OWED_DEPTH; i++) begin
+        if (handed && (owed_write == 3'(i))) begin
+          owed_valid[i] <= 1'b1;
+        end else if (rpl_sent && (owed_read == 3'(i))) begin
+          owed_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (handed) begin
+      owed_pair[owed_write] <= rpl_user[5:0];
+    end
+  end
+
+  // Close hold. The waiting close's pair is compared with the walk, the
+  // job, every beat up to the replay output, the refetch register and the
+  // beats owed by the arbiter. Once none matches, none can appear, since
+  // the pair has no trigger left. The close is let go one cycle after the
+  // compare has run with cd_req high.
+  logic pair_held;
+  logic close_held;
+  logic close_wait;
+
+  always_comb begin
+    for (int i = 0; i < OWED_DEPTH; i++) begin
+      owed_match[i] = owed_valid[i] && (owed_pair[i] == cd_pair);
+    end
+  end
+
+  assign pair_held = ((state != WALK_IDLE) && (pair == cd_pair)) || (job_busy && (job_pair == cd_pair))
+                     || (read_valid && (read_user[5:0] == cd_pair)) || fifo_holds
+                     || (rf_valid && (rf_data[5:0] == cd_pair)) || (|owed_match);
+
+  always_ff @(posedge gclk) begin
+    close_held <= pair_held;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      close_wait <= 1'b0;
+    end else begin
+      close_wait <= cd_req && !cd_ack;
+    end
+  end
+
+  assign cd_clear = close_wait && !close_held;
+
   // Clock gate, open while a walk, a streamed packet, a refetch or a replay
   // beat is in flight. Posted triggers and descriptor frees, which also move
-  // the cursors, come in on wake.
+  // the cursors, come in on wake. Beats owed by the arbiter keep the gate
+  // open too, without waking the units we feed.
   logic gate_on;
 
   assign busy = state != WALK_IDLE || job_busy || job_abort || abort_ready || read_valid || fifo_count != 2'd0
                 || rpl_valid || rf_valid || arm_valid || cnt_replay || cnt_refetch || cnt_abort;
 
   always_ff @(posedge clk) begin
-    gate_on <= rst || wake || busy;
+    gate_on <= rst || wake || busy || (|owed_valid);
   end
 
   rtb_clock_gate u_gate (

@@ -29,6 +29,7 @@ module rtb_sb_updater
   // Close completion
   input  logic                cd_req,
   input  logic [5:0]          cd_pair,
+  input  logic                cd_clear,
   output logic                cd_ack,
 
   // Work table
@@ -339,12 +340,13 @@ module rtb_sb_updater
     end
   end
 
-  // Close completion is taken only in a cycle without an event credit
+  // Close completion is taken once the scheduler has let go of the pair,
+  // and only in a cycle without an event credit
   logic event_credit;
   logic cd_take;
 
   assign event_credit = m_open || m_moved;
-  assign cd_take = cd_req && !cd_ack && !event_credit;
+  assign cd_take = cd_req && cd_clear && !cd_ack && !event_credit;
 
   // Open and closing vectors change on the merge register edge
   always_ff @(posedge gclk) begin

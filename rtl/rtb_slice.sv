@@ -41,6 +41,7 @@ module rtb_slice
   output logic [15:0]         rpl_keep,
   output logic                rpl_last,
   output logic [63:0]         rpl_user,
+  input  logic                rpl_sent,
 
   // Timer restarts
   output logic                tmr_valid,
@@ -73,10 +74,11 @@ module rtb_slice
   logic [63:0] open_vec;
   logic [63:0] closing_vec;
 
-  // Close completion, release to updater
+  // Close completion, release to updater, held by the retransmit scheduler
   logic       cd_req;
   logic [5:0] cd_pair;
   logic       cd_ack;
+  logic       cd_clear;
 
   // Work table read ports and clears
   logic [63:0] rel_pending;
@@ -264,6 +266,7 @@ module rtb_slice
     .closing_vec      (closing_vec),
     .cd_req           (cd_req),
     .cd_pair          (cd_pair),
+    .cd_clear         (cd_clear),
     .cd_ack           (cd_ack),
     .rel_pending      (rel_pending),
     .rpl_pending      (rpl_pending),
@@ -344,9 +347,14 @@ module rtb_slice
     .rpl_keep         (rpl_keep),
     .rpl_last         (rpl_last),
     .rpl_user         (rpl_user),
+    .rpl_sent         (rpl_sent),
     .rf_valid         (rf_valid),
     .rf_ready         (rf_ready),
     .rf_data          (rf_data),
+    .cd_req           (cd_req),
+    .cd_pair          (cd_pair),
+    .cd_ack           (cd_ack),
+    .cd_clear         (cd_clear),
     .arm_valid        (arm_rtx_valid),
     .arm_pair         (arm_rtx_pair),
     .cnt_replay       (cnt_replay),

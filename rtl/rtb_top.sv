@@ -118,6 +118,7 @@ module rtb_top
   logic [15:0]          s_rpl_keep [4];
   logic [3:0]           s_rpl_last;
   logic [63:0]          s_rpl_user [4];
+  logic [3:0]           s_rpl_sent;
   logic [3:0]           s_tmr_valid;
   logic [5:0]           s_tmr_pair [4];
   logic [3:0]           s_reg_valid;
@@ -183,6 +184,7 @@ module rtb_top
     .rpl_keep  (s_rpl_keep[0]),
     .rpl_last  (s_rpl_last[0]),
     .rpl_user  (s_rpl_user[0]),
+    .rpl_sent  (s_rpl_sent[0]),
     .tmr_valid (s_tmr_valid[0]),
     .tmr_pair  (s_tmr_pair[0]),
     .reg_valid (s_reg_valid[0]),
@@ -218,6 +220,7 @@ module rtb_top
     .rpl_keep  (s_rpl_keep[1]),
     .rpl_last  (s_rpl_last[1]),
     .rpl_user  (s_rpl_user[1]),
+    .rpl_sent  (s_rpl_sent[1]),
     .tmr_valid (s_tmr_valid[1]),
     .tmr_pair  (s_tmr_pair[1]),
     .reg_valid (s_reg_valid[1]),
@@ -253,6 +256,7 @@ module rtb_top
     .rpl_keep  (s_rpl_keep[2]),
     .rpl_last  (s_rpl_last[2]),
     .rpl_user  (s_rpl_user[2]),
+    .rpl_sent  (s_rpl_sent[2]),
     .tmr_valid (s_tmr_valid[2]),
     .tmr_pair  (s_tmr_pair[2]),
     .reg_valid (s_reg_valid[2]),
@@ -288,6 +292,7 @@ module rtb_top
     .rpl_keep  (s_rpl_keep[3]),
     .rpl_last  (s_rpl_last[3]),
     .rpl_user  (s_rpl_user[3]),
+    .rpl_sent  (s_rpl_sent[3]),
     .tmr_valid (s_tmr_valid[3]),
     .tmr_pair  (s_tmr_pair[3]),
     .reg_valid (s_reg_valid[3]),
@@ -352,6 +357,7 @@ module rtb_top
     .s_rpl_keep  (s_rpl_keep),
     .s_rpl_last  (s_rpl_last),
     .s_rpl_user  (s_rpl_user),
+    .s_rpl_sent  (s_rpl_sent),
     .eg_tvalid   (eg_tvalid),
     .eg_tready   (eg_tready),
     .eg_tdata    (eg_tdata),

@@ -133,6 +133,7 @@ module rtb_tb;
   `include "tb/rtb_tb_checks.svh"
   `include "tb/rtb_tb_tests.svh"
   `include "tb/rtb_tb_tests_more.svh"
+  `include "tb/rtb_tb_tests_close.svh"
   `undef RTB_TB_BODY
 
   // Resets
@@ -191,19 +192,23 @@ module rtb_tb;
     engine_init();
     power_on();
     case (test_name)
-      "workload":  test_workload();
-      "same_pair": test_same_pair();
-      "eg_stall":  test_eg_stall();
-      "short_pkt": test_short_packets();
-      "timer":     test_timer_bound();
-      "reuse":     test_reuse_holes();
-      "reopen":    test_reopen();
-      "core_rst":  test_core_reset();
-      "ring_rst":  test_ring_reset();
-      "idle":      test_idle_wake();
-      "regs":      test_registers();
-      "wrap":      test_ring_wrap();
-      default:     bench_fail($sformatf("unknown test name %s", test_name));
+      "workload":      test_workload();
+      "same_pair":     test_same_pair();
+      "eg_stall":      test_eg_stall();
+      "short_pkt":     test_short_packets();
+      "timer":         test_timer_bound();
+      "reuse":         test_reuse_holes();
+      "reopen":        test_reopen();
+      "core_rst":      test_core_reset();
+      "ring_rst":      test_ring_reset();
+      "idle":          test_idle_wake();
+      "regs":          test_registers();
+      "wrap":          test_ring_wrap();
+      "close_egress":  close_held_egress();
+      "close_reopen":  close_held_reopen();
+      "close_refetch": close_held_refetch();
+      "expiry_idle":   expiry_once();
+      default:         bench_fail($sformatf("unknown test name %s", test_name));
     endcase
     finish_run();
   end

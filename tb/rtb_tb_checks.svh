@@ -17,8 +17,6 @@
   bit [208:0] eg_held;
   bit [3:0]   rf_wait;
   bit [127:0] rf_held [4];
-  longint     eg_offer;
-  longint     rf_offer [4];
   longint     replay_offer_cycle [256];
   longint     close_credit_cycle [256];
 
@@ -107,32 +105,21 @@
   endfunction
 
   // A raised valid keeps itself and its data until the transfer. The cycle
-  // in which a valid rose is kept, because a replay offered before its pair's
-  // close credit may still be taken after it.
+  // in which a replay's valid rose is kept for the tests.
   function automatic void check_held();
     bit [208:0] eg_now;
-    longint     oldest;
     eg_now = {eg_tdata, eg_tkeep, eg_tlast, eg_tuser};
     if (eg_wait && (!eg_tvalid || eg_now != eg_held)) bench_fail("egress beat changed or dropped before its transfer");
-    if (eg_tvalid && !eg_wait) begin
-      eg_offer = cyc;
-      if (eg_tuser[63]) replay_offer_cycle[eg_tuser[7:0]] = cyc;
-    end
+    if (eg_tvalid && !eg_wait && eg_tuser[63]) replay_offer_cycle[eg_tuser[7:0]] = cyc;
     eg_wait = eg_tvalid && !eg_tready;
     eg_held = eg_now;
-    oldest = eg_tvalid ? eg_offer : cyc;
     for (int k = 0; k < 4; k++) begin
       if (rf_wait[k] && (!rf_valid[k] || rf_data[k] != rf_held[k]))
         bench_fail($sformatf("refetch request on port %0d changed or dropped before its transfer", k));
-      if (rf_valid[k] && !rf_wait[k]) begin
-        rf_offer[k] = cyc;
-        if (!rf_data[k][118]) replay_offer_cycle[rf_data[k][7:0]] = cyc;
-      end
+      if (rf_valid[k] && !rf_wait[k] && !rf_data[k][118]) replay_offer_cycle[rf_data[k][7:0]] = cyc;
       rf_wait[k] = rf_valid[k] && !rf_ready[k];
       rf_held[k] = rf_data[k];
-      if (rf_valid[k] && rf_offer[k] < oldest) oldest = rf_offer[k];
     end
-    m.oldest_offer = oldest;
   endfunction
 
   function automatic void credit_view();
@@ -215,7 +202,7 @@
         if (eg_tuser[62]) timer_replay_seen(int'(eg_tuser[7:0]));
       end
       eg_beats++;
-      m.egress_beat(cyc, eg_offer, eg_tdata, eg_tkeep, eg_tlast, eg_tuser);
+      m.egress_beat(cyc, eg_tdata, eg_tkeep, eg_tlast, eg_tuser);
     end
     for (int k = 0; k < 4; k++) begin
       if (rf_valid[k] && rf_ready[k]) begin
@@ -226,12 +213,13 @@
                                                rf_data[k][52:40], rf_data[k][84:77], rf_data[k][126:119], rf_data[k][116:85]));
         rf_requests++;
         if (rf_data[k][117] && !rf_data[k][118]) timer_replay_seen(int'(rf_data[k][7:0]));
-        m.refetch(cyc, rf_offer[k], k, rf_data[k]);
+        m.refetch(cyc, k, rf_data[k]);
         rf_seen_cycle[rf_data[k][7:0]][kind] = cyc;
       end
     end
 
     // credits
+    m.ports_held(eg_tvalid, rf_valid);
     m.check_credits(cyc, ev_credit_valid, ev_credit_data);
     credit_view();
   endfunction

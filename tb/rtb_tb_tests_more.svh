@@ -117,7 +117,8 @@
     wait_quiet(32, 10000);
   endtask
 
-  // 7. Close and reopen over 200 times, then retransmit requests dropped by a close
+  // 7. Close and reopen over 200 times, then retransmit requests dropped by a
+  // close, and closes that wait for their pair's held replay
   task automatic test_reopen();
     int list[$];
     watchdog_limit = 80000;
@@ -137,6 +138,9 @@
     for (int k = 0; k < 4; k++) in_gap_permille[k] = 0;
     m.exact_walk = 1;
     stale_trigger_rounds();
+    close_held_egress();
+    close_held_reopen();
+    close_held_refetch();
     close_among_open();
     for (int k = 0; k < 4; k++)
       if (m.slices[k].in_use != 0) bench_fail($sformatf("model holds %0d packets on slice %0d", m.slices[k].in_use, k));
@@ -311,7 +315,8 @@
     wait_ingress_idle();
   endtask
 
-  // 10. Long idle, then one beat and one event; first beat right after the open credit
+  // 10. Long idle, a single expiry of an idle pair, then one beat and one event; first
+  // beat right after the open credit
   task automatic test_idle_wake();
     int        p;
     int        q;
@@ -320,7 +325,7 @@
     longint    beats0;
     longint    ev0;
     bit [31:0] expiries;
-    watchdog_limit = 40000;
+    watchdog_limit = 100000;
     m.exact_walk = 1;
     p = 7;
     q = 2 * 64 + 9;
@@ -336,6 +341,7 @@
     reg_read(REG_EXPIRIES, expiries);
     if (expiries != 0)
       bench_fail($sformatf("EXPIRIES reads %0d after %0d idle cycles since the core reset, with no timer restarted", expiries, hi_count));
+    expiry_once();
     reg_write(REG_RTO, RTO_RESET);
 
     open_pair(p);
