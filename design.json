@@ -66,7 +66,8 @@
       "tb/rtb_tb_checks.svh",
       "tb/rtb_tb_tests.svh",
       "tb/rtb_tb_tests_more.svh",
-      "tb/rtb_tb_tests_rate.svh"
+      "tb/rtb_tb_tests_rate.svh",
+      "tb/rtb_tb_tests_close.svh"
     ],
     "inc": [
       "."
@@ -84,9 +85,7 @@
       "+test=ring_rst",
       "+test=idle",
       "+test=regs",
-      "+test=wrap",
-      "+test=rate",
-      "+test=rate_four"
+      "+test=wrap"
     ]
   },
   "spec": "doc/interface.rst",

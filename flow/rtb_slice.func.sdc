@@ -57,7 +57,7 @@ set_output_delay {*}$outside -max 800 $refetch_outputs
 set_output_delay {*}$outside -min 0 $refetch_outputs
 
 # Events, credits, replay, timers, registers, reset and slice number, spine side
-set spine_inputs [get_ports {ev_valid ev_data* rpl_ready reg_valid reg_write reg_addr* reg_wdata* rst_n slice_id*}]
+set spine_inputs [get_ports {ev_valid ev_data* rpl_ready rpl_sent reg_valid reg_write reg_addr* reg_wdata* rst_n slice_id*}]
 set spine_outputs [get_ports {crd_valid crd_data* rpl_valid rpl_data* rpl_keep* rpl_last rpl_user* tmr_valid tmr_pair* reg_rdata*}]
 set_input_delay {*}$outside -max 450 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs

@@ -369,7 +369,7 @@
     int        list[$];
     int        p;
     bit [31:0] r;
-    watchdog_limit = 60000;
+    watchdog_limit = cyc + 60000;
     pick_pairs(30, 4, list);
     open_pairs(list);
 

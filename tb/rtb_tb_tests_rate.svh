@@ -11,6 +11,7 @@
   int  feed_ack_pairs [$];
   int  feed_ack_next;
   bit  feed_on;
+  int  feed_opened [$];
 
   function automatic bit [31:0] settled_end(int p, longint until_cycle);
     pair_c     ps;
@@ -68,6 +69,8 @@
     feed_ack_pairs.delete();
     drain();
     check_counters();
+    foreach (feed_opened[i]) close_pair(feed_opened[i]);
+    feed_opened.delete();
   endtask
 
   task automatic feed_start(int slices, int beats);
@@ -75,6 +78,7 @@
     for (int k = 0; k < slices; k++)
       for (int i = 0; i < 64; i++) list.push_back(k * 64 + i);
     open_pairs(list);
+    feed_opened = list;
     for (int k = 0; k < 4; k++) begin
       feed_pairs[k].delete();
       feed_next[k] = 0;
@@ -98,7 +102,7 @@
   // The windows are short for the bench's time limit, and the warm-up is
   // long enough for a release that falls behind to run out of descriptors.
   task automatic test_rate();
-    watchdog_limit = 40000;
+    watchdog_limit = cyc + 40000;
     feed_start(1, 2);
     feed_measure(3000, 4000, "two-beat packets, prompt ACKs", 1.0, 0.002);
     feed_beats = 1;
@@ -109,7 +113,7 @@
   // All four slices loaded, one ACK a cycle on the link in turn, so every
   // ACK covers about two packets
   task automatic test_rate_four();
-    watchdog_limit = 40000;
+    watchdog_limit = cyc + 40000;
     feed_start(4, 2);
     feed_measure(3000, 4000, "two-beat packets on four slices", 1.0, 0.002);
     feed_stop();
