@@ -272,7 +272,7 @@ Floorplan
     north edge            north band (20 um, routing only)
     +------------------+-----+------------------+
     | u_slice0 (R0)    |  s  | u_slice1 (MY)    |
-    +------------------+  p  +------------------+   west and east channels, 10 um
+    +------------------+  p  +------------------+   west and east channels, 9.816 um
     | u_slice2 (MX)    |  i  | u_slice3 (R180)  |
     +------------------+  n  +------------------+
     south edge     e    south band (20 um, routing only)
@@ -297,8 +297,10 @@ bands hold no top logic. The outlines are set at 53% from the first
 synthesis and then fixed (see Outlines below for the figures).
 
 The event bus crosses the west channel from the west pins to the hub, and
-the egress stream crosses the east channel from the hub to the east pins. A
-10 um channel holds 277 M2, 208 M4 and 156 M6 tracks, 641 in all, for the
+the egress stream crosses the east channel from the hub to the east pins.
+A channel may be at most 10 um wide. The north slices stand at the highest
+origin within that bound that puts their pins on track, which gives 9.816
+um, and such a channel holds 272 M2, 204 M4 and 153 M6 tracks, 629 in all, for the
 243 event wires on the west side and the 211 egress wires on the east side,
 so no other bus may use them. The credit lanes reach their band openings
 through the spine. Above a slice the top has only
@@ -359,8 +361,8 @@ outline             size (um)               area at the first synthesis (um2)   
 ==================  ======================  ===================================  ===========
 slice core          133.596 x 158.49        6,311.35 cells + 4,915.68 macros     53.0%
 slice block         135.756 x 160.65        core plus a 1.08 um margin            
-top die             287.928 x 371.52        slices, bands, channels, spine        
-top spine           16.416 x 331.452        2,176.53 cells + 702.24 macros       52.9%
+top die             287.928 x 371.25        slices, bands, channels, spine        
+top spine           16.416 x 331.116        2,176.53 cells + 702.24 macros       52.9%
 ==================  ======================  ===================================  ===========
 
 The slice core is 2,474 sites by 587 rows and keeps the plan's aspect ratio

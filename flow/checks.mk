@@ -1,5 +1,6 @@
 # The project's own checks of what the sign-off command does not measure:
-# flat timing, clock skew and insertion, utilization, SLVT share, idle
+# flat timing, clock skew and insertion, utilization, the top's channel
+# widths, SLVT share, idle
 # power and the top-level scan shift
 
 BUILD ?= build
@@ -34,6 +35,9 @@ own-checks:
 	    || failed="$$failed utilization_$$level"; \
 	  grep -E "^(PASS|FAIL|     )" $(CHECKS_DIR)/utilization_$$level.log; \
 	done; \
+	INPUT=$(CHECK_TOP_ODB) $(CHECK_OPENROAD) scripts/check_channels.tcl > $(CHECKS_DIR)/channels.log 2>&1 \
+	  || failed="$$failed channels"; \
+	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/channels.log; \
 	scripts/vt_share.py $(CHECK_TOP_V) $(CHECK_SLICE_V) || failed="$$failed vt_share"; \
 	scripts/idle_power.sh $(FLAT_INPUTS) $(CHECKS_DIR)/idle_power || failed="$$failed idle_power"; \
 	scripts/scan_shift_sim.sh top $(CHECK_TOP_V) $(CHECK_TOP_CHAINS) $(CHECK_SLICE_V) $(CHECK_SLICE_CHAINS) \

@@ -93,20 +93,6 @@ foreach macro $macros {
   check $found "macro $name has a $macro_halo um soft halo"
 }
 
-# Channels between the north and south slices, at most 10 um
-if {$level eq "rtb_top"} {
-  foreach {north south} {u_slice0 u_slice2 u_slice1 u_slice3} {
-    set upper [$block findInst $north]
-    set lower [$block findInst $south]
-    if {$upper eq "NULL" || $lower eq "NULL"} {
-      check 0 "channel $north / $south: instance missing"
-      continue
-    }
-    set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-    check [expr {$channel > 0 && $channel <= 10.0}] [format "channel %s / %s %.3f um (at most 10 um)" $north $south $channel]
-  }
-}
-
 # Pins: each port on the edge and stretch its group names
 set die [$block getDieArea]
 proc pin_edge {bterm} {
