@@ -1,5 +1,5 @@
 // Scenarios around a close that meets a replay held in the block, and an idle pair's timer.
-// The reopen and idle runs call them, and each also runs alone under its own test name.
+// The reopen and register runs call them, and each also runs alone under its own test name.
 // Compiled only where rtb_tb includes it, so the file may also be listed as a source
 `ifdef RTB_TB_BODY
 
@@ -149,7 +149,11 @@
     bit [31:0] first;
     bit [31:0] second;
     p = 64 + 17;
+
+    // A sweep that started before the RTO write keeps the old value, so one
+    // tick passes before the restart
     reg_write(REG_RTO, 1);
+    cycles(TICK_CYCLES);
     reg_write(REG_EXPIRIES, 0);
     if (p_state[p] != PS_CLOSED) close_pair(p);
     p_nxt[p] = 32'h0000_1000;

@@ -315,8 +315,7 @@
     wait_ingress_idle();
   endtask
 
-  // 10. Long idle, a single expiry of an idle pair, then one beat and one event; first
-  // beat right after the open credit
+  // 10. Long idle, then one beat and one event; first beat right after the open credit
   task automatic test_idle_wake();
     int        p;
     int        q;
@@ -325,7 +324,7 @@
     longint    beats0;
     longint    ev0;
     bit [31:0] expiries;
-    watchdog_limit = 100000;
+    watchdog_limit = 40000;
     m.exact_walk = 1;
     p = 7;
     q = 2 * 64 + 9;
@@ -341,7 +340,6 @@
     reg_read(REG_EXPIRIES, expiries);
     if (expiries != 0)
       bench_fail($sformatf("EXPIRIES reads %0d after %0d idle cycles since the core reset, with no timer restarted", expiries, hi_count));
-    expiry_once();
     reg_write(REG_RTO, RTO_RESET);
 
     open_pair(p);
@@ -381,7 +379,7 @@
     check_counters();
   endtask
 
-  // 11. Register map
+  // 11. Register map, and EXPIRIES after a single expiry of an idle pair
   task automatic test_registers();
     bit [15:0] unmapped [$];
     int        t1;
@@ -390,7 +388,7 @@
     bit [31:0] d2;
     bit        e1;
     bit        e2;
-    watchdog_limit = 60000;
+    watchdog_limit = 90000;
     m.exact_walk = 1;
     ring_fwd_permille = 300;
 
@@ -462,6 +460,9 @@
     reg_expect(REG_RTO, RTO_RESET);
     reg_expect(REG_EXPIRIES, 0);
     check_counters();
+
+    // every timer disarmed by the reset
+    expiry_once();
   endtask
 
   // 12. Ring overwritten several times before a replay of an old packet
