@@ -58,6 +58,7 @@
     cycles(99);
     close_watch_from[p] = cyc;
     close_watch_on[p] = 1;
+    close_early_starts[p] = 0;
     send_close(p);
     wait_events_sent();
     c0 = cyc;
