@@ -137,9 +137,10 @@ open     other       ignored
 ACK      open        see below
 ACK      other       ignored
 close    open        state closing; every packet of the pair is freed; a
-                     close credit is returned once the pair's list is empty
-                     and no stored packet of the pair is still arriving
-                     on ingress; the pair is then closed
+                     close credit is returned once the pair's list is
+                     empty, no stored packet of the pair is still arriving
+                     on ingress, and no replay beat or refetch request of
+                     the pair is held in the block; the pair is then closed
 close    other       ignored
 =======  ==========  ======================================================
 
@@ -183,9 +184,11 @@ A release or open credit leaves on the pins exactly 7 cycles after its
 event was accepted: an event accepted on the edge that ends cycle 0 gives
 ``ev_credit_valid`` high in cycle 7. An ACK that does not move the edge
 gives no credit. A close credit goes out in the first cycle in which its
-lane carries no release or open credit, after the pair's list is empty.
-For a pair whose list is empty, the close credit leaves 13 cycles after the
-close is accepted when its lane is free.
+lane carries no release or open credit, after the pair's list is empty
+and every replay beat and refetch request of the pair that the block holds
+has left the pins. For a pair whose list is empty and that has nothing
+held, the close credit leaves 16 cycles after the close is accepted when
+its lane is free.
 The TCP engine may send a pair's first beat only after the pair's open
 credit, and may reopen a pair only after its close credit.
 

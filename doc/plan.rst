@@ -95,11 +95,15 @@ scoreboard updater        the event pipeline, the one-cycle merge with its
                           bypasses, the open and closing vectors, the credit
                           register and the per-pair work table
 release                   frees acknowledged descriptors from each pending
-                          pair's head, up to one a cycle, and
-                          reports a closing pair's empty list
+                          pair's head, up to one a cycle, with walks of
+                          several pairs overlapping and a walk stopping at a
+                          packet that ends at the edge, and reports a
+                          closing pair's empty list
 retransmit scheduler      serves one pair's replay trigger at a time from its
                           cursor, replays from the ring or sends refetch
-                          requests
+                          requests, and holds a close until the pair's
+                          replay beats and refetch requests have left the
+                          pins
 arm queue                 a 64-bit vector of timer restart requests, one sent
                           to the top per cycle
 slice registers           packet, replay, refetch and abort counters and the
@@ -196,9 +200,11 @@ reset controller       synchronises both resets, runs the 256-cycle reset
                        sweep and holds each slice in reset until it ends
 event dispatcher       event input register, dispatch registers per slice,
                        timer expiry slots, credit output registers
-egress arbiter         round robin by packet: 2:1 for the north slices, 2:1
+egress arbiter         packets in turn: 2:1 for the north slices, 2:1
                        for the south slices, 2:1 at the east channel, a skid
-                       buffer on each input and a registered output
+                       buffer on each input and a registered output, and a
+                       pulse to each slice (``rpl_sent``) for each of its
+                       beats taken on the pins
 timer wheel            two 256x32 macros of per-pair deadlines and armed
                        bits, 256 restart bits in flops, a tick every 4,096
                        cycles
@@ -451,10 +457,12 @@ scoreboard updater          an event on the pins, its pipeline  event register a
                             outputs, any pending or closing
                             bit (the gate also clocks the
                             scoreboard and the work table)
-release                     its walk and free stages, updater   none
+release                     a valid pick, its request, data,    none
+                            test and free stages, updater
                             activity
 retransmit scheduler        its walk, streamer, FIFO, refetch   none
-                            and counter pulses, updater and
+                            and counter pulses, beats owed by
+                            the egress arbiter, updater and
                             release activity
 descriptor allocator        an accepted beat, ingress and       none
                             release activity, a take
