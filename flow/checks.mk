@@ -82,6 +82,9 @@ own-checks-selftest:
 	$(call expect_failure,idle_power_busy,env ACTIVITY=$(CHECKS_DIR)/selftest/idle_as_full.txt \
 	  TOP_NETLIST=$(CHECK_TOP_V) SLICE_NETLIST=$(CHECK_SLICE_V) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
 	  sta -no_splash -exit scripts/idle_power.tcl) \
+	$(CASES)/floorplan_small_core/run.sh > $(CHECKS_DIR)/selftest/floorplan_small_core.log 2>&1 \
+	  || failed="$$failed floorplan_small_core"; \
+	tail -1 $(CHECKS_DIR)/selftest/floorplan_small_core.log | sed 's/^/     /'; \
 	$(CASES)/xprop_unknown_tready/run.sh > $(CHECKS_DIR)/selftest/xprop_unknown_tready.log 2>&1 \
 	  || failed="$$failed xprop_unknown_tready"; \
 	tail -1 $(CHECKS_DIR)/selftest/xprop_unknown_tready.log | sed 's/^/     /'; \
