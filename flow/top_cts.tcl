@@ -645,20 +645,21 @@ foreach gate $coarse_gates {
 # The slices' registers come later than the top's, since a slice's own
 # insertion is longer than the top's tree below the trunk. The top's tree
 # is delayed with a chain of buffers at its root, a stage at a time, while
-# a stage brings the difference nearer its aim. Up to top-12 routing moved
-# the top's registers 26 ps later than this estimate and the slices' pins 4
-# ps earlier, and the aim was 25 ps. In top-15 routing moved the slices'
-# pins 30 to 35 ps later and the top's registers little, which left 105.8
-# ps of skew across levels at 34.9 ps here, so the aim is now 14 ps. A stage
-# is about 21 ps. The latest sinks are the slices' registers, which the
-# chain does not feed, so the block's insertion should not grow with it.
+# a stage brings the difference nearer its aim. After global routing (clock
+# nets on M4 to M7) the top's registers came 26 ps later than this
+# estimate and the slices' pins 4 ps earlier, so the top's mean is aimed
+# 25 ps ahead of the slices'. An aim of 14 ps (top-16's first tree) took a
+# second stage, left the slices' registers 6.1 ps after the top's, and cost
+# the ingress valids into the slices 64 ps of setup at global route
+# (-96.3 ps after repair, against top-15's -32.4 ps), most likely since their input
+# budgets count from the registers' mean clock arrival, which moved with it.
 #
 # The insertion limit does not stop the chain. With a slice insertion of
 # 401 ps the slices' registers alone came at 634 ps, and with the top held
 # under the limit they ran 98 ps after the top's, which took 2,954 hold
 # buffers and left 23 refetch repeaters that could not be placed.
 set insertion_limit 595.0
-set route_allowance 14.0
+set route_allowance 25.0
 set tree_loads {}
 foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] ne "slice_clock_buffer0"} {
