@@ -146,32 +146,36 @@
   // its one packet acknowledged, and EXPIRIES must then stop counting. No
   // other timer may be armed when this starts.
   task automatic expiry_once();
-    int        p;
+    int        list[$];
     bit [31:0] first;
     bit [31:0] second;
-    p = 64 + 17;
+
+    // One idle pair on every slice, so each slice's scheduler is judged
+    for (int k = 0; k < 4; k++) list.push_back(k * 64 + 17);
 
     // A sweep that started before the RTO write keeps the old value, so one
     // tick passes before the restart
     reg_write(REG_RTO, 1);
     cycles(TICK_CYCLES);
     reg_write(REG_EXPIRIES, 0);
-    if (p_state[p] != PS_CLOSED) close_pair(p);
-    p_nxt[p] = 32'h0000_1000;
-    open_pair(p);
-    queue_packet(p, 4, 16);
-    wait_packets(p);
-    send_ack(p, 32'h0000_1040);
+    foreach (list[i]) begin
+      if (p_state[list[i]] != PS_CLOSED) close_pair(list[i]);
+      p_nxt[list[i]] = 32'h0000_1000;
+    end
+    open_pairs(list);
+    foreach (list[i]) queue_packet(list[i], 4, 16);
+    foreach (list[i]) wait_packets(list[i]);
+    foreach (list[i]) send_ack(list[i], 32'h0000_1040);
     wait_events_sent();
     cycles(4 * TICK_CYCLES);
     reg_read(REG_EXPIRIES, first);
     cycles(8 * TICK_CYCLES);
     reg_read(REG_EXPIRIES, second);
-    $display("NOTE pair %0d idle with RTO 1: EXPIRIES reads %0d, then %0d eight ticks later", p, first, second);
-    if (first > 1)
-      bench_fail($sformatf("EXPIRIES reads %0d four ticks after the only restart, expected at most 1", first));
+    $display("NOTE pairs %p idle with RTO 1: EXPIRIES reads %0d, then %0d eight ticks later", list, first, second);
+    if (first > list.size())
+      bench_fail($sformatf("EXPIRIES reads %0d four ticks after the only restarts, expected at most %0d", first, list.size()));
     if (second != first)
-      bench_fail($sformatf("EXPIRIES grew from %0d to %0d while the only open pair had nothing unacknowledged",
+      bench_fail($sformatf("EXPIRIES grew from %0d to %0d while the open pairs had nothing unacknowledged",
                            first, second));
     check_counters();
   endtask
