@@ -450,3 +450,33 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 18 at sign-off (19 from the router)
      - top-15's 21,685 and 7 buffers
      - slack passes at every corner in both modes; LVS 1 short; grid and clocks pass; DRC, equivalence and the own checks not run again
+   * - slice-16
+     - rtb_slice
+     - GDS of the mended RTL (seven routing passes), swap ECO, whole sign-off run
+     - +5.6 after the ECO (flow, extracted)
+     - 0
+     - +6.0 after the ECO (flow, FF)
+     - 0
+     - 0 (router)
+     - 44,081 at synthesis
+     - close hold, single expiry and overlapping release walks; starting utilization 54.7% in the frozen core; routing passes 20,224, 3,022, 2,265, 76, 5, 5, 0 (4,199 s beside CI and the slice's own sign-off)
+   * - top-16, first tree
+     - rtb_top
+     - global route; stopped
+     - -96.3 at global route
+     - -66,387 (start-point TNS)
+     -
+     - 0
+     -
+     -
+     - root balance aimed at 14 ps: a second delay stage, the ingress valids into the slices 64 ps worse than top-15 at the same stage
+   * - top-16
+     - rtb_top
+     - detailed routing (running at the end of the session)
+     - -80.9 at global route
+     - -346.7
+     - +8.3 at global route (FF)
+     - 0
+     -
+     -
+     - slice-16's views, channel 9.816 um, root balance back at 25 ps (one stage); u_slice1/in_tvalid -76.0 ps
