@@ -459,7 +459,7 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router)
      - 44,081 at synthesis
-     - close hold, single expiry and overlapping release walks; starting utilization 54.7% in the frozen core; routing passes 20,224, 3,022, 2,265, 76, 5, 5, 0 (4,199 s beside CI and the slice's own sign-off)
+     - close hold, single expiry and overlapping release walks; starting utilization 54.7% in the frozen core; routing passes 20,224, 3,022, 2,265, 76, 5, 5, 0 (4,199 s beside CI and the slice's own sign-off); SIGNOFF FAIL (24 passed): setup -6.4 ps on four refetch data outputs, clock slew 63.2 ps at TT, mutants 25 of 30
    * - top-16, first tree
      - rtb_top
      - global route; stopped
@@ -472,11 +472,11 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - root balance aimed at 14 ps: a second delay stage, the ingress valids into the slices 64 ps worse than top-15 at the same stage
    * - top-16
      - rtb_top
-     - detailed routing (running at the end of the session)
-     - -80.9 at global route
-     - -346.7
-     - +8.3 at global route (FF)
+     - GDS and views from the swap ECO (the hold stage was killed out of memory), whole sign-off run
+     - +4.3 after the swap ECO (flow, extracted); -80.9 at global route
+     - 0 (-1,061.5 before the swap ECO)
+     - -6.2 (flow, FF, ``u_egress.gate_on`` scan input)
      - 0
-     -
-     -
-     - slice-16's views, channel 9.816 um, root balance back at 25 ps (one stage); u_slice1/in_tvalid -76.0 ps
+     - 52 (router)
+     - 21,301
+     - slice-16's views, channel 9.816 um, root balance back at 25 ps (one stage); the slice clock trunk read 33 ps faster at global route than extracted; flat setup +5.4 ps, flat hold -6.2 ps
