@@ -120,9 +120,10 @@ bench:
 include flow/back.mk
 include flow/checks.mk
 
-## Sign-off: both levels rebuilt to GDS, the command's whole run on each,
-## then the project's own checks. Every step runs, and the target fails if
-## any step failed or the command's verdict is FAIL.
+## Sign-off: both levels and the top's ECO revision rebuilt to GDS, the
+## command's whole run on each, then the project's own checks. Every step
+## runs, and the target fails if any step failed or the command's verdict
+## is FAIL.
 
 .PHONY: signoff
 signoff:
@@ -131,6 +132,8 @@ signoff:
 	signoff run signoff/rtb_slice.toml || failed="$$failed signoff-rtb_slice"; \
 	$(MAKE) top-gds top-views top-power-sources || failed="$$failed top-flow"; \
 	signoff run signoff/rtb_top.toml || failed="$$failed signoff-rtb_top"; \
+	$(MAKE) top-eco-rev top-eco-rev-views || failed="$$failed top-eco-flow"; \
+	signoff run signoff/rtb_top_eco.toml || failed="$$failed signoff-rtb_top_eco"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdicts are in build/signoff/*/report.json"

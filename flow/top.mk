@@ -40,9 +40,11 @@ top-pdn: top-floorplan
 	  env $(TOP_ENV) INPUT=$(TOP)/2_floorplan.odb $(OPENROAD) -log $(TOP)/2_pdn.log flow/top_pdn.tcl
 
 # The drop analysis at sign-off is fed at the grid's bump points, which
-# the grid stage lists; this writes them into the top's configuration
+# the grid stage lists; this writes them into the top's configurations,
+# the ECO revision's too, since the revision keeps the base's grid
 top-power-sources: top-pdn
 	@python3 scripts/power_sources.py $(TOP)/2_pdn_bumps.txt signoff/rtb_top.toml
+	@python3 scripts/power_sources.py $(TOP)/2_pdn_bumps.txt signoff/rtb_top_eco.toml
 
 # The picture is drawn without a display
 top-place: top-pdn
@@ -125,3 +127,49 @@ top-views: top-gds
 	@ln -sf ../6_final.spef $(TOP_VIEWS)/rtb_top.spef
 	@ln -sf ../6_final.gds $(TOP_VIEWS)/rtb_top.gds
 	@ls $(TOP_VIEWS)
+
+## ECO revision of the top
+
+# The egress pins on the north edge and the revision's port budgets, as a
+# script on the base's final database. That database is taken as it
+# stands, so these targets never start the base's flow. The revision's
+# database, netlist, parasitics, layout and views go to their own folder.
+TOP_ECO := $(BUILD)/rtb_top_eco
+TOP_ECO_VIEWS := $(TOP_ECO)/views
+TOP_ECO_FUNC_SDC := flow/rtb_top.func.sdc flow/rtb_top_eco.func.sdc
+TOP_ECO_VIEW_INPUTS := $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef flow/top_views.tcl $(KIT) $(TOP_SDC) \
+  flow/rtb_top_eco.func.sdc
+
+.PHONY: top-eco-rev top-eco-rev-views
+top-eco-rev:
+	@$(STAMP) $(TOP_ECO)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_final.spef flow/top_eco_rev.tcl \
+	  flow/rtb_top_eco.func.sdc flow/extract.tcl $(TOP_BACK) -- \
+	  sh -c '$(TIMED) $(TOP_ECO)/6_final.time env $(TOP_BACK_ENV) OUT_DIR=$(TOP_ECO) INPUT=$(TOP)/6_final.odb \
+	    SPEF=$(TOP)/6_final.spef $(OPENROAD) -log $(TOP_ECO)/6_final.log flow/top_eco_rev.tcl \
+	    && $(call no_unmatched,$(TOP_ECO)/6_final.log)'
+	@$(STAMP) $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.def $(SLICE_LEF) $(SLICE_GDS) flow/top_gds.py -- \
+	  $(TIMED) $(TOP_ECO)/6_gds.time $(PYTHON_EXE) flow/top_gds.py $(TOP_ECO)/6_final.def $(SLICE_LEF) $(SLICE_GDS) \
+	    $(TOP_ECO)/6_final.gds $(TOP_ECO)/layout.png
+
+top-eco-rev-views: top-eco-rev
+	@mkdir -p $(TOP_ECO_VIEWS)
+	@$(STAMP) $(TOP_ECO_VIEWS)/rtb_top.lef $(TOP_ECO)/6_final.odb flow/top_views.tcl $(KIT) -- \
+	  env $(TOP_BACK_ENV) INPUT=$(TOP_ECO)/6_final.odb OUT_DIR=$(TOP_ECO_VIEWS) VIEW=lef \
+	    $(OPENROAD) -log $(TOP_ECO_VIEWS)/lef.log flow/top_views.tcl
+	@for view in ss tt ff; do \
+	  $(STAMP) $(TOP_ECO_VIEWS)/rtb_top_$$view.lib $(TOP_ECO_VIEW_INPUTS) $(SLICE_VIEWS)/rtb_slice_$$view.lib -- \
+	    env $(TOP_BACK_ENV) INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef OUT_DIR=$(TOP_ECO_VIEWS) \
+	    VIEW=$$view FUNC_SDC="$(TOP_ECO_FUNC_SDC)" $(OPENROAD) -log $(TOP_ECO_VIEWS)/$$view.log flow/top_views.tcl \
+	    || exit 1; \
+	done
+	@for mode in func shift; do \
+	  $(STAMP) $(TOP_ECO_VIEWS)/rtb_top.$$mode.sdc $(TOP_ECO_VIEW_INPUTS) -- \
+	    env $(TOP_BACK_ENV) INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef OUT_DIR=$(TOP_ECO_VIEWS) \
+	    VIEW=$$mode FUNC_SDC="$(TOP_ECO_FUNC_SDC)" $(OPENROAD) -log $(TOP_ECO_VIEWS)/$$mode.log flow/top_views.tcl \
+	    || exit 1; \
+	  ! grep -q "signoff" $(TOP_ECO_VIEWS)/rtb_top.$$mode.sdc || { echo "$(TOP_ECO_VIEWS)/rtb_top.$$mode.sdc still names the helper"; exit 1; }; \
+	done
+	@ln -sf ../6_final.v $(TOP_ECO_VIEWS)/rtb_top.v
+	@ln -sf ../6_final.spef $(TOP_ECO_VIEWS)/rtb_top.spef
+	@ln -sf ../6_final.gds $(TOP_ECO_VIEWS)/rtb_top.gds
+	@ls $(TOP_ECO_VIEWS)

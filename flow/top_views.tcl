@@ -1,7 +1,8 @@
 # Hand-off views of the routed top: abstract LEF, one corner's Liberty
 # model, or the stand-alone constraints of one mode
 # Environment: INPUT (6_final.odb), SPEF, SLICE_VIEWS, OUT_DIR, VIEW (lef,
-# ss, tt, ff, func or shift)
+# ss, tt, ff, func or shift), FUNC_SDC (functional constraints, if not the
+# base's)
 
 source flow/kit.tcl
 set out_dir $::env(OUT_DIR)
@@ -39,11 +40,19 @@ read_liberty $slice_views/rtb_slice_[string tolower $corner].lib
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 
+# The ECO revision reads its budgets after the base's constraints
+set mode_sdc [dict create func flow/rtb_top.func.sdc shift flow/rtb_top.shift.sdc]
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  dict set mode_sdc func $::env(FUNC_SDC)
+}
+
 # Stand-alone constraints: the port budgets are worked out here, on the
 # extracted parasitics, and written as plain numbers, so a chip-level run
 # needs neither the sign-off helper nor this netlist to load them.
 if {$view in {func shift}} {
-  read_sdc flow/rtb_top.$view.sdc
+  foreach file [dict get $mode_sdc $view] {
+    read_sdc $file
+  }
   set sdc $out_dir/rtb_top.$view.sdc
   write_sdc -no_timestamp $sdc
   if {![file exists $sdc] || [file size $sdc] == 0} {
@@ -55,23 +64,24 @@ if {$view in {func shift}} {
 
 # Functional constraints without the input driving cell, which
 # write_timing_model would count into every arc
-set source_sdc flow/rtb_top.func.sdc
 set sdc $out_dir/rtb_top.model.sdc
-set input [open $source_sdc]
 set output [open $sdc w]
-puts $output "# Run-time copy of $source_sdc without set_driving_cell"
+puts $output "# Run-time copy of [join [dict get $mode_sdc func] { and }] without set_driving_cell"
 set dropped 0
-while {[gets $input line] >= 0} {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    incr dropped
-    continue
+foreach source_sdc [dict get $mode_sdc func] {
+  set input [open $source_sdc]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr dropped
+      continue
+    }
+    puts $output $line
   }
-  puts $output $line
+  close $input
 }
-close $input
 close $output
 if {$dropped == 0} {
-  error "$source_sdc has no set_driving_cell line to drop"
+  error "[dict get $mode_sdc func] has no set_driving_cell line to drop"
 }
 read_sdc $sdc
 
