@@ -208,6 +208,8 @@ module rtb_tb;
       "close_egress":  close_held_egress();
       "close_reopen":  close_held_reopen();
       "close_refetch": close_held_refetch();
+      "close_job":     close_behind_job();
+      "close_drain":   close_after_drain();
       "expiry_idle":   expiry_once();
       "rate":          test_rate();
       "rate_four":     test_rate_four();

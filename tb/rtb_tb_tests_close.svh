@@ -141,6 +141,89 @@
     check_counters();
   endtask
 
+  // Pair opened at 0x1000 with n packets of the given beats
+  task automatic open_with(int p, int n, int beats);
+    if (p_state[p] != PS_CLOSED) close_pair(p);
+    p_nxt[p] = 32'h0000_1000;
+    open_pair(p);
+    for (int j = 0; j < n; j++) queue_packet(p, beats, 16);
+    wait_packets(p);
+  endtask
+
+  // Replay request whose first hole covers every packet of the pair
+  function automatic void request_all(int p);
+    send_ack(p, p_acked[p], 4'b1001, {128'h0, blk(p_nxt[p] + 32'h48, p_nxt[p] + 32'hAC)});
+  endfunction
+
+  // Close of a pair whose replay job has started and read nothing, because
+  // the replay FIFO and the egress arbiter are full of another pair's beats.
+  // Only the job then holds the pair. That happens only when the first
+  // pair's replay exactly fills what the slice holds with egress stalled, so
+  // we try 5 to 11 one-beat packets.
+  task automatic close_behind_job();
+    int     a;
+    int     b;
+    longint c0;
+    a = 20;
+    b = 21;
+    start_close_monitor();
+    for (int n = 5; n <= 11; n++) begin
+      open_with(a, n, 1);
+      open_with(b, 1, 2);
+
+      // both replays parked behind a stalled port
+      eg_mode = EGM_RANDOM;
+      eg_permille = 0;
+      request_all(a);
+      wait_events_sent();
+      cycles(12 * n + 40);
+      request_all(b);
+      wait_events_sent();
+      cycles(40);
+
+      // close, then 100 cycles before egress runs again
+      close_watch_from[b] = cyc;
+      close_watch_on[b] = 1;
+      close_early_starts[b] = 0;
+      send_close(b);
+      wait_events_sent();
+      c0 = cyc;
+      cycles(100);
+      if (p_state[b] == PS_CLOSED)
+        $display("NOTE pair %0d behind %0d beats of pair %0d: close credit %0d cycles after the close, with the port stalled",
+                 b, n, a, close_credit_cycle[b] - c0);
+      else
+        $display("NOTE pair %0d behind %0d beats of pair %0d: no close credit with the port stalled", b, n, a);
+      eg_mode = EGM_ALWAYS;
+      wait_state(b, PS_CLOSED, 2000);
+      wait_quiet(32, 5000);
+      close_watch_on[b] = 0;
+    end
+    ack_all(a);
+    wait_quiet(32, 5000);
+    check_counters();
+  endtask
+
+  // Close after the pair's replay has left the pins, with nothing replayed
+  // on the slice since. The close credit must not wait for further replay
+  // traffic to flush the replay FIFO.
+  task automatic close_after_drain();
+    int     c;
+    longint c0;
+    c = 22;
+    open_with(c, 4, 2);
+    request_all(c);
+    wait_events_sent();
+    wait_quiet(32, 5000);
+    send_close(c);
+    wait_events_sent();
+    c0 = cyc;
+    wait_state(c, PS_CLOSED, 500);
+    $display("NOTE pair %0d: close credit %0d cycles after the close, its replay drained", c, cyc - c0);
+    wait_quiet(32, 5000);
+    check_counters();
+  endtask
+
   // An expiry of a pair with nothing unacknowledged has no effect, so the
   // pair's timer stays disarmed. The ACK restarts the timer of pair 81 with
   // its one packet acknowledged, and EXPIRIES must then stop counting. No

@@ -141,6 +141,8 @@
     close_held_egress();
     close_held_reopen();
     close_held_refetch();
+    close_behind_job();
+    close_after_drain();
     close_among_open();
     for (int k = 0; k < 4; k++)
       if (m.slices[k].in_use != 0) bench_fail($sformatf("model holds %0d packets on slice %0d", m.slices[k].in_use, k));
