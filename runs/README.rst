@@ -480,3 +480,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 52 (router)
      - 21,301
      - slice-16's views, channel 9.816 um, root balance back at 25 ps (one stage); the slice clock trunk read 33 ps faster at global route than extracted; flat setup +5.4 ps, flat hold -6.2 ps
+   * - top-16 ECO revision, first run
+     - rtb_top
+     - detailed routing of the touched nets; stopped by DRT-1231 in its third pass
+     - credit outputs -42.8 -> +40.8 before routing (placement estimate, 611 ps budget)
+     -
+     -
+     -
+     - 22,610 then 6,388 (router passes 0 and 1)
+     - 568 of 21,301 top cells changed (2.67%)
+     - egress pins on the north edge in order; no access point on u_dispatch.in_data[10]'s D pin, a net the ECO did not touch
