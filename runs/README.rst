@@ -479,7 +479,7 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 52 (router)
      - 21,301
-     - slice-16's views, channel 9.816 um, root balance back at 25 ps (one stage); the slice clock trunk read 33 ps faster at global route than extracted; flat setup +5.4 ps, flat hold -6.2 ps
+     - slice-16's views, channel 9.816 um, root balance back at 25 ps (one stage); the slice clock trunk read 33 ps faster at global route than extracted; SIGNOFF FAIL (21 passed): hold -6.2 ps, routing 49 and 12 shorts, LVS 11 shorts, DRC 15, 28 slew pins, clock slew at TT, reset crossings in shift (now listed), levels; flat setup +5.4 ps, flat hold -6.2 ps
    * - top-16 ECO revision, first run
      - rtb_top
      - detailed routing of the touched nets; stopped by DRT-1231 in its third pass

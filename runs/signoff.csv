@@ -23,16 +23,16 @@ rtb_top,bench_full_start_ns,2150.3
 rtb_top,bench_idle_end_ns,12607.1
 rtb_top,bench_idle_start_ns,7496.5
 rtb_top,bench_slice_gbps,115.21
-rtb_top,cell_area_um2,3636.97
-rtb_top,core_area_um2,106660
-rtb_top,die_area_um2,106971
+rtb_top,cell_area_um2,3615.23
+rtb_top,core_area_um2,106582
+rtb_top,die_area_um2,106893
 rtb_top,excepted_endpoints,284
-rtb_top,exceptions,30
-rtb_top,hold_slack_ns,-0.002228
+rtb_top,exceptions,29
+rtb_top,hold_slack_ns,-0.006163
 rtb_top,max_delays_ns,11.111
 rtb_top,period_ns,1.111
-rtb_top,power_mw,237.103
-rtb_top,setup_slack_ns,0.001294
-rtb_top,synth_cells,13700
-rtb_top,timed_endpoints,24238
-rtb_top,wire_length_um,568467
+rtb_top,power_mw,238.213
+rtb_top,setup_slack_ns,0.003934
+rtb_top,synth_cells,13654
+rtb_top,timed_endpoints,29311
+rtb_top,wire_length_um,568344
