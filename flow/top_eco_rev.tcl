@@ -437,13 +437,17 @@ puts [format "Egress pins: %d on M7 at the north edge, x %.3f to %.3f um" \
 ## Egress chains towards the north pins
 
 # Each chain runs up the spine from its start and then across the north
-# band to its pin. Its two repeaters stand in the spine's column, one
-# halfway up to the timer wheel's north macro and one at the macro's foot,
-# and the second drives the rest of the way to the pin, 80 to 110 um.
-# Above the macro the spine's rows are over 90% full and they end at the
-# band, and the band windows nearest the spine lie 42 um to either side of
-# it. The spine's columns go to the chains in the order of their pins, so
-# that the routes leave the spine as the pins stand. The free buffers
+# band to its pin. Its two repeaters stand in a column of the spine's east
+# half, one halfway up to the timer wheel's north macro and one at the
+# macro's foot, and the second drives the rest of the way to the pin, 80
+# to 110 um. Above the macro the spine's rows are over 90% full and they
+# end at the band, and the band windows nearest the spine lie 42 um to
+# either side of it. The columns go to the chains in the order of their
+# pins, so that the routes leave the spine as the pins stand. The west
+# half is left to the event link, which enters it at the channel: with
+# columns across the whole spine, the route stopped after its second pass
+# with DRT-1231 at a dispatch register on the spine's west edge
+# (u_dispatch.in_data[10], top-16). The free buffers
 # become the repeaters, the strongest first, and only a chain with too
 # few of them gets new BUFx4f. The rest are removed.
 set repeater_count 2
@@ -460,6 +464,7 @@ set moved_buffers {}
 set added_buffers {}
 set removed_buffers {}
 set lane 0
+set column_x0 [expr {($spine_x0 + $spine_x1) / 2}]
 set slot_first [tcl::mathfunc::min {*}$slots]
 set slot_span [expr {[tcl::mathfunc::max {*}$slots] - $slot_first}]
 foreach bterm $egress slot $slots {
@@ -469,7 +474,7 @@ foreach bterm $egress slot $slots {
   }
   lassign [dict get $chains $name] start kept free
   set start_y [lindex [iterm_centre $start] 1]
-  set column [expr {round($spine_x0 + double($slot - $slot_first) / $slot_span * ($spine_x1 - $spine_x0 - [$new_master getWidth]))}]
+  set column [expr {round($column_x0 + double($slot - $slot_first) / $slot_span * ($spine_x1 - $column_x0 - [$new_master getWidth]))}]
 
   # Repeaters: free buffers by width, then new ones
   set free [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $free]
@@ -686,12 +691,36 @@ if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
 if {![info exists ::env(THREADS)] || $::env(THREADS) eq ""} {
   set_thread_count 12
 }
+# The router finds access points only for the pins of the nets it has to
+# route, so a later pass that rips up a kept net can stop with DRT-1231 at
+# one of its pins. On top-16 that was u_dispatch.in_data[10]/D after pass
+# 1, a register that the revision left as it was. Such a cell's nets lose
+# their wires and the route starts again, up to twice.
 set here [pwd]
 cd $out_dir
-detailed_route \
-  -output_drc $out_dir/5_route_drc.rpt \
-  -output_maze $out_dir/5_route_maze.log \
-  -verbose 1 -drc_report_iter_step 4 -droute_end_iter $end_iter
+set drt_log $out_dir/5_route_drt.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $drt_log
+  set failed [catch {detailed_route \
+    -output_drc $out_dir/5_route_drc.rpt \
+    -output_maze $out_dir/5_route_maze.log \
+    -verbose 1 -drc_report_iter_step 4 -droute_end_iter $end_iter} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $drt_log]
+  set text [read $file]
+  close $file
+  if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
+    error $message
+  }
+  set cut_again 0
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    incr cut_again [destroy_wire [$iterm getNet]]
+  }
+  puts "Detailed route attempt $attempt stopped at $inst_name without an access point; wires of its $cut_again nets taken out"
+}
 cd $here
 if {![info exists ::env(THREADS)] || $::env(THREADS) eq ""} {
   set_thread_count 8
