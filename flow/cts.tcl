@@ -46,9 +46,12 @@ puts "Clock gates moved to SLVT: $swapped"
 # height exceeds 60 um: a gate took up to 80 ps to reach a group 144 um
 # across, against 30 to 55 ps for the others. With groups of 20 within
 # 60 um, sign-off read up to 84 ps of clock slew at TT behind the gates
-# (limit 60) in slice-10b, so groups are now 12 within 40 um.
+# (limit 60) in slice-10b, so groups became 12 within 40 um. Slice-16 then
+# read 63.2 ps at TT on the two far registers of one group 35 um across,
+# whose gate stood 22 um from them with 16.6 fF of wire (the next worst
+# group read 49.5 ps), so groups are now 12 within 30 um.
 set gate_group 12
-set gate_span [ord::microns_to_dbu 40.0]
+set gate_span [ord::microns_to_dbu 30.0]
 proc split_groups {items size span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]

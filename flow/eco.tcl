@@ -35,15 +35,23 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-# The top's port budgets count from its registers' mean clock arrival,
-# which the constraints measure when they are read: read before the
-# parasitics, the mean came without wires. Top-14's flow read
-# rf0_data[102] at +4.8 ps against a mean 10.9 ps later than the
-# extracted one, and sign-off at -4.4 ps. The constraints are read again
-# on the extracted parasitics.
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints measure when they are read: read before the parasitics, the
+# mean came without wires. Top-14's flow read rf0_data[102] at +4.8 ps
+# against a mean 10.9 ps later than the extracted one, and sign-off at
+# -4.4 ps; slice-16's read rf_data[86] at +5.6 ps and sign-off at -6.4 ps.
+# The constraints are read again on the extracted parasitics, at both
+# levels.
 if {$level eq "rtb_top"} {
   read_top_constraints
+} else {
+  read_constraints
 }
+
+# Paths under this setup slack (ps) at the slow corner get swaps. The
+# flow extracts the routed database before fill, and sign-off the final
+# one, so a path is not left at exactly 0.
+set setup_target 5.0
 
 proc report_eco_timing {title} {
   puts $title
@@ -104,14 +112,14 @@ foreach line [split $slew_report \n] {
 }
 puts "Drivers moved to SLVT for slew: $swapped_for_slew"
 
-# Setup: every RVT cell on a failing path goes to SLVT, worst paths first,
+# Setup: every RVT cell on a path under the target goes to SLVT, worst paths first,
 # for a few rounds. The resizer's own swap move found no SLVT twin here and
 # sized cells up instead, which would need new routing. Hold buffers stay,
 # so that hold does not lose what they bought.
 set swapped_for_setup 0
 for {set round 1} {$round <= 6} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max $setup_target]
   if {![llength $paths]} {
     break
   }
@@ -137,7 +145,7 @@ for {set round 1} {$round <= 6} {incr round} {
       }
     }
   }
-  puts "Round $round: [llength $paths] failing endpoints, $swapped cells moved to SLVT"
+  puts "Round $round: [llength $paths] endpoints under $setup_target ps, $swapped cells moved to SLVT"
   incr swapped_for_setup $swapped
   if {$swapped == 0} {
     break
@@ -148,11 +156,12 @@ puts "Cells moved to SLVT for setup: $swapped_for_setup"
 # Hold: on each path under 2 ps of hold slack at the fast corner, an SLVT
 # cell of the data path and an SLVT capturing register go back to RVT,
 # one at a time, and each move stays only if the endpoint's hold slack
-# grows and setup keeps its worst slack (or 0, if that is lower). Top-10
+# grows and setup keeps its worst slack (or the setup target, if that is
+# lower). Top-10
 # ended -1.1 ps at sign-off on u_egress.half_beat[139], a register that
 # had gone to SLVT, behind one AOI21 from its launching register.
 set hold_target 2.0
-set setup_floor [expr {min(0.0, [sta::worst_slack -max])}]
+set setup_floor [expr {min($setup_target, [sta::worst_slack -max])}]
 set reverted_for_hold 0
 set tried {}
 for {set round 1} {$round <= 3} {incr round} {

@@ -47,6 +47,9 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# Again on the extracted parasitics, so that the port budgets count from
+# the registers' extracted mean clock arrival
+read_constraints
 
 set reports $out_dir/6_final_timing.rpt
 sta::redirect_file_begin $reports
