@@ -213,8 +213,8 @@ A packet is stored when its pair is open at its first beat. Its bytes go
 to the payload ring and one descriptor is written when its last beat is
 accepted. A packet of a pair that is closed or closing at its first beat
 is accepted and discarded whole. A packet whose bytes are all before the
-edge when its last beat is accepted is freed at the pair's next edge move
-or at its close.
+edge when its last beat is accepted may be held until the pair's next edge
+move or its close.
 
 Rate rules:
 
@@ -330,7 +330,9 @@ timer is restarted when a packet of the pair is stored, when an ACK moves
 its edge, and when a timer expiry of the pair has been served. The next
 sweep then sets its deadline to the current tick plus the value that the
 ``RTO`` register holds at that sweep, so the deadline lies at most one tick
-after the restart plus ``RTO``. A timer fires once: an expired timer is
+after the restart plus ``RTO``. A sweep takes ``RTO`` when it starts, so a
+restart in the tick in which ``RTO`` is written may still get the value from
+before the write. A timer fires once: an expired timer is
 disarmed until it is restarted. An expiry of a pair with no unacknowledged
 packet has no effect. A pair that has outstanding packets and gets no ACK
 that moves its edge sees an expiry within ``RTO + 2`` ticks of its last
