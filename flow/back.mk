@@ -3,7 +3,7 @@
 PYTHON_EXE ?= python3
 TIMED := /usr/bin/time -f "%e s, %M kB peak" -o
 
-.PHONY: slice-back slice-scan slice-cts slice-grt slice-route slice-eco slice-finish slice-gds slice-scan-sim
+.PHONY: slice-back slice-scan slice-cts slice-grt slice-route slice-eco slice-hold slice-finish slice-gds slice-scan-sim
 
 slice-back: slice-gds slice-scan-sim
 
@@ -29,9 +29,15 @@ slice-eco: slice-route
 	@$(STAMP) $(SLICE)/5_eco.odb $(SLICE)/5_route.odb flow/eco.tcl flow/extract.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
 	  sh -c '$(TIMED) $(SLICE)/5_eco.time env $(SLICE_ENV) INPUT=$(SLICE)/5_route.odb $(OPENROAD) -log $(SLICE)/5_eco.log flow/eco.tcl && $(call no_unmatched,$(SLICE)/5_eco.log)'
 
-slice-finish: slice-eco
-	@$(STAMP) $(SLICE)/6_final.odb $(SLICE)/5_eco.odb flow/finish.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
-	  sh -c '$(TIMED) $(SLICE)/6_final.time env $(SLICE_ENV) INPUT=$(SLICE)/5_eco.odb $(OPENROAD) -log $(SLICE)/6_final.log flow/finish.tcl && $(call no_unmatched,$(SLICE)/6_final.log)'
+# Delay buffers for the last hold misses at sign-off's margins, with only
+# their nets and their neighbours' routed again
+slice-hold: slice-eco
+	@$(STAMP) $(SLICE)/5_hold.odb $(SLICE)/5_eco.odb flow/hold.tcl flow/extract.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	  sh -c '$(TIMED) $(SLICE)/5_hold.time env $(SLICE_ENV) INPUT=$(SLICE)/5_eco.odb $(OPENROAD) -log $(SLICE)/5_hold.log flow/hold.tcl && $(call no_unmatched,$(SLICE)/5_hold.log)'
+
+slice-finish: slice-hold
+	@$(STAMP) $(SLICE)/6_final.odb $(SLICE)/5_hold.odb flow/finish.tcl $(COMMON) $(SLICE_CFG) $(SLICE_SDC) -- \
+	  sh -c '$(TIMED) $(SLICE)/6_final.time env $(SLICE_ENV) INPUT=$(SLICE)/5_hold.odb $(OPENROAD) -log $(SLICE)/6_final.log flow/finish.tcl && $(call no_unmatched,$(SLICE)/6_final.log)'
 
 slice-gds: slice-finish
 	@$(STAMP) $(SLICE)/6_final.gds $(SLICE)/6_final.def flow/gds.py -- \
