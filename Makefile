@@ -99,7 +99,7 @@ include flow/top.mk
 
 ## Checks that need only the sources
 
-.PHONY: ci model bench xprop
+.PHONY: ci model bench xprop gate-idle
 
 # Landing checks, as CI runs them
 ci:
@@ -112,6 +112,10 @@ model:
 # Four-state simulation: no control output unknown after reset
 xprop:
 	@scripts/xprop_check.sh
+
+# Every coarse clock gate open under traffic and closed in idle (Icarus)
+gate-idle:
+	@scripts/gate_idle_check.sh
 
 # The top-level bench on the RTL, every run
 bench:

@@ -28,6 +28,7 @@ function_job=$!
 # in two more lanes
 (
   step xprop scripts/xprop_check.sh
+  step gate_idle scripts/gate_idle_check.sh
   step slice_flow make ci-flow
   step slice_early signoff run signoff/rtb_slice.toml -j "$cores" --early build/rtb_slice/3_gpl.odb --out build/signoff/ci_slice_early
 ) &
@@ -40,7 +41,7 @@ wait $function_job
 
 passed=0
 failed=0
-for name in top_function xprop slice_flow slice_early top_synthesis top_early slice_function; do
+for name in top_function xprop gate_idle slice_flow slice_early top_synthesis top_early slice_function; do
   verdict=$(cat build/ci/$name.result 2>/dev/null || echo FAIL)
   echo "$verdict  $name"
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/ci/$name.log | sed 's/^/      /' | tail -n 12
