@@ -88,5 +88,8 @@ own-checks-selftest:
 	$(CASES)/xprop_unknown_tready/run.sh > $(CHECKS_DIR)/selftest/xprop_unknown_tready.log 2>&1 \
 	  || failed="$$failed xprop_unknown_tready"; \
 	tail -1 $(CHECKS_DIR)/selftest/xprop_unknown_tready.log | sed 's/^/     /'; \
+	$(CASES)/gate_idle_held_open/run.sh > $(CHECKS_DIR)/selftest/gate_idle_held_open.log 2>&1 \
+	  || failed="$$failed gate_idle_held_open"; \
+	tail -1 $(CHECKS_DIR)/selftest/gate_idle_held_open.log | sed 's/^/     /'; \
 	if [ -n "$$failed" ]; then echo "own-checks-selftest FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks-selftest PASS"
