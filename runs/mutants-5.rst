@@ -40,18 +40,18 @@ units' gates have no RTL names. The command builds the bench with Verilator,
 and Icarus 13 does not compile it (the model package stops it), so there is
 no Icarus path inside sign-off either.
 
-We therefore added our own check beside the four-state reset check
-(``make gate-idle``, and a step of ``make ci``). An Icarus bench drives the
-whole block through one open, one three-beat store, one retransmit request
-and one releasing ACK on pair 5 of every slice, plus a ring read of ``ID``.
-Every one of the 42 coarse gates (nine a slice, and the dispatcher's, the
-egress arbiter's, the top registers' and the wheel's three) must pass at
-least one edge in that traffic. After 200 quiet cycles it counts the edges
-of each gated clock over one tick (4,096 cycles) with ``scan_en`` low. Each
-gate outside the wheel must pass none, and each of the wheel's gates at most
-520 (the plan's longest sweep), with at least one edge at the sweep and
-macro gates. The run takes about 1.7 s, build included. On the RTL the idle
-counts are:
+We therefore added our own check beside the four-state reset check (``make
+gate-idle``, and a step of ``make ci``). An Icarus bench drives the whole
+block through one open, one three-beat store, one retransmit request and one
+releasing ACK on pair 5 of every slice, plus a ring read of ``ID``. It
+watches 42 coarse gates (nine a slice, and the dispatcher's, the egress
+arbiter's, the top registers' and the wheel's three), and each of them
+except the wheel's sweep and macro gates must pass at least one edge in that
+traffic. After 200 quiet cycles it counts the edges of each gated clock over
+one tick (4,096 cycles) with ``scan_en`` low. Each gate outside the wheel
+must pass none, and each of the wheel's gates at most 520 (the plan's
+longest sweep), with at least one edge at the sweep and macro gates. The run
+takes about 1.7 s, build included. Some of the idle counts on the RTL:
 
 .. code-block:: text
 
