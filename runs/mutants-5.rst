@@ -141,8 +141,10 @@ no behaviour that they break.
 Bench runs
 ----------
 
-The sign-off bench is unchanged by this work. The bench runs on this branch
-gave:
+The sign-off bench is unchanged by this work, and both levels' bench runs
+pass on this branch. The slice's first attempt lost its Verilator build to
+a termination from outside the run after 16 minutes, and the table gives the
+second.
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +157,9 @@ gave:
        900.09 events per us
      - 1,404 s
    * - ``signoff run signoff/rtb_slice.toml --only lock,design,bench -j 4``
-     - no verdict: lock and design passed, and the bench's Verilator build
-       was terminated after 16 minutes from outside the run; run again
-     - none
+     - PARTIAL, lock, design and bench pass (15 of 15 items, the slice
+       tested as ``dut.u_slice0`` to ``dut.u_slice3``), same figures
+     - 1,760 s
 
 Not run: the command's mutant draw at either level (the sign-off bench did
 not change, so its counts stand), ``make ci`` as a whole, and the rest of
