@@ -213,6 +213,30 @@ foreach {name x y orient} [list \
   }
 }
 
+# M7 blockage along each slice's spine edge. The slice's abstract
+# obstructs M1 to M6 only, so the router ran M7 on the tracks just inside
+# and astride that edge, and the M6 landings of their V6 vias fell in the
+# slice's obstruction or within the 72 nm that M6 needs from it: 31 of
+# top-16's 52 router markers, at x 135.7 um. A V6 landing reaches 27 nm
+# from its track's centre, so the blockage reaches 84 nm into the spine
+# and takes every M7 track whose centre lies within 100 nm of the edge.
+# Over the slice it stops 0.6 um in, short of the grid's M7 straps there.
+set m7 [[ord::get_db_tech] findLayer M7]
+set blockage_over_slice 0.6
+set blockage_into_spine 0.084
+foreach name [lsort [dict keys $slices]] {
+  set box [[dict get $slices $name] getBBox]
+  if {[um [$box xMax]] <= $spine_x0 + 1e-6} {
+    set x0 [expr {$spine_x0 - $blockage_over_slice}]
+    set x1 [expr {$spine_x0 + $blockage_into_spine}]
+  } else {
+    set x0 [expr {$spine_x1 - $blockage_into_spine}]
+    set x1 [expr {$spine_x1 + $blockage_over_slice}]
+  }
+  odb::dbObstruction_create $block $m7 [dbu $x0] [$box yMin] [dbu $x1] [$box yMax]
+  puts [format "M7 blockage beside %s: x %.3f to %.3f um" $name $x0 $x1]
+}
+
 # Timer wheel macros near the spine's east edge with their pins facing
 # west into the logic, one near each end of the spine, clear of the hub.
 # With the macros beside the hub, half the spine's width was lost there and
