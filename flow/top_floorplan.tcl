@@ -324,10 +324,15 @@ block_stretch $spine_x1 $channel_y0 $die_width $channel_y1 $east_windows
 # slice's edge loses its vias to the slice's obstructions (PDN-0195).
 # The spine's rows end at the bands. With rows across the bands there,
 # legalisation put output registers in the bands, beside their pins.
+#
+# The spine's rows stop one site short of the slices. The slice's own M2
+# reaches 13 nm from its edge, and the top's M2 rails, drawn from that
+# edge, met it corner to corner within M2's 20 nm: M2.S.6 at x 135.75 um
+# beside the north-west slice in every run since top-12 (13 in top-16).
 set core_y0 $row_margin
 set core_y1 [expr {$die_height - $row_margin}]
 set clearance [expr {2 * $row_height}]
-set row_regions [list [list $spine_x0 $spine_y0 $spine_x1 $spine_y1]]
+set row_regions [list [list [expr {$spine_x0 + $site_width}] $spine_y0 [expr {$spine_x1 - $site_width}] $spine_y1]]
 foreach window [concat $west_windows $east_windows] {
   lassign $window x0 x1
   lappend row_regions [list $x0 $core_y0 $x1 [expr {$spine_y0 - $clearance}]] \
