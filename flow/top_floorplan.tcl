@@ -329,14 +329,22 @@ block_stretch $spine_x1 $channel_y0 $die_width $channel_y1 $east_windows
 # reaches 13 nm from its edge, and the top's M2 rails, drawn from that
 # edge, met it corner to corner within M2's 20 nm: M2.S.6 at x 135.75 um
 # beside the north-west slice in every run since top-12 (13 in top-16).
+#
+# The windows' rows keep two more rows from the north and south edges. A
+# window's M5 straps reach down to its lowest rail, and in top-16 the
+# south edge pin under a VSS strap near x 240.3 um (M5, 0.4 um long)
+# ended 117 nm short of the strap, too close for the via at the pin's end
+# (M5.S.2 wants 40 nm between line ends). The straps then end 0.9 um from
+# the edge, as they do over the rest of the bands.
 set core_y0 $row_margin
 set core_y1 [expr {$die_height - $row_margin}]
 set clearance [expr {2 * $row_height}]
+set edge_clearance [expr {2 * $row_height}]
 set row_regions [list [list [expr {$spine_x0 + $site_width}] $spine_y0 [expr {$spine_x1 - $site_width}] $spine_y1]]
 foreach window [concat $west_windows $east_windows] {
   lassign $window x0 x1
-  lappend row_regions [list $x0 $core_y0 $x1 [expr {$spine_y0 - $clearance}]] \
-    [list $x0 [expr {$spine_y1 + $clearance}] $x1 $core_y1]
+  lappend row_regions [list $x0 [expr {$core_y0 + $edge_clearance}] $x1 [expr {$spine_y0 - $clearance}]] \
+    [list $x0 [expr {$spine_y1 + $clearance}] $x1 [expr {$core_y1 - $edge_clearance}]]
 }
 foreach window $west_windows {
   lassign $window x0 x1
