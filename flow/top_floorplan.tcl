@@ -336,18 +336,31 @@ block_stretch $spine_x1 $channel_y0 $die_width $channel_y1 $east_windows
 # ended 117 nm short of the strap, too close for the via at the pin's end
 # (M5.S.2 wants 40 nm between line ends). The straps then end 0.9 um from
 # the edge, as they do over the rest of the bands.
+#
+# Rows at the west edge start 28 sites (1.512 um) in. The band pins stand
+# on every M4 and M6 track there, 508 in each band, and with rows from the
+# edge the port buffers stood under and beside them: all 16 of top-16's
+# router markers at that edge lay within 0.8 um of it, where each pin's
+# wire had to drop to a buffer among its neighbours' vias.
 set core_y0 $row_margin
 set core_y1 [expr {$die_height - $row_margin}]
 set clearance [expr {2 * $row_height}]
 set edge_clearance [expr {2 * $row_height}]
+set west_pin_clearance [expr {28 * $site_width}]
 set row_regions [list [list [expr {$spine_x0 + $site_width}] $spine_y0 [expr {$spine_x1 - $site_width}] $spine_y1]]
 foreach window [concat $west_windows $east_windows] {
   lassign $window x0 x1
+  if {$x0 == 0} {
+    set x0 $west_pin_clearance
+  }
   lappend row_regions [list $x0 [expr {$core_y0 + $edge_clearance}] $x1 [expr {$spine_y0 - $clearance}]] \
     [list $x0 [expr {$spine_y1 + $clearance}] $x1 [expr {$core_y1 - $edge_clearance}]]
 }
 foreach window $west_windows {
   lassign $window x0 x1
+  if {$x0 == 0} {
+    set x0 $west_pin_clearance
+  }
   lappend row_regions [list $x0 [expr {$channel_y0 + $clearance}] $x1 [expr {$channel_y1 - $clearance}]]
 }
 foreach window $east_windows {
