@@ -33,7 +33,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # the slices, VDD and VSS ran under the ends of the band and channel pins
 # (M4, 0.4 um long), and top-11's router left 813 violations there, 280 of
 # them with a supply net.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.700
+#
+# Each strap's centre lies on an M3 track (9 nm past a multiple of 36 nm),
+# VSS at 2.709 um and VDD 216 nm further. The M2 to M3 vias under a strap
+# are three cuts wide (90 nm of M3), and only when centred on a track do
+# they leave the 18 nm that M3 needs to the wires two tracks away. With
+# VSS at 2.7 um and 72 nm between the straps, VDD's landings stood 15 nm
+# from the next track, and top-16's router left two wires there (x 143.344
+# um).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 2.709
 
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch 10.8 -offset $m7_offset
