@@ -175,7 +175,7 @@ foreach net $held {
 # pins on the south edge. Left to repair, the slice's own output drove the
 # whole route (66 fF, 1.1 ns of slew) and rf0_valid missed by 145 ps. Each
 # bit gets a repeater in the band window beside the slice pin, one in the
-# channel window below it and one in the south band window beside its pin.
+# channel window below it and one in the south band window above its port.
 # Each of the first two drives some 160 um of M7 over a slice, so the delay
 # is mostly the wire's: with BUFx4 at all three sites the buses missed
 # their port budget by 93 ps after placement (rf0_data[45]: 482 ps from
@@ -189,6 +189,13 @@ foreach net $held {
 # the south band, and +32.8 ps with BUFx12f at every site. The middle
 # choice keeps the crowded channel window to a BUFx6f a bit (0.54 um
 # against BUFx4's 0.378 um).
+#
+# The south band's repeater goes to the top of its window, just below the
+# south slice, rather than beside the port at the die's edge. Beside the
+# port it stood 0.5 to 6 um above the edge, so the channel's BUFx6f drove
+# some 180 um, and the worst refetch slews at sign-off from top-13 to
+# top-16 were at these repeaters' inputs (rf1_repeater139_2/A 411.6 ps in
+# top-16).
 set repeaters [lmap name {BUFx12f BUFx6f BUFx6f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
 set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
 set planted 0
@@ -209,7 +216,7 @@ foreach slice $slices {
     lassign [lmap master $repeaters {$master getWidth}] width0 width1 width2
     set sites [list [repeater_site $x $y $width0] \
       [repeater_site $x $channel_middle $width1] \
-      [repeater_site $port_x 0 $width2]]
+      [repeater_site $port_x $spine_y0 $width2]]
     chain_repeaters $iterm $repeaters $sites rf${number}_repeater$planted
     incr planted
   }
