@@ -232,6 +232,10 @@ puts "Refetch repeaters: $planted nets, three buffers each"
 # in3_tvalid, 9.5 ps short at a clock gate inside u_slice3), filled the
 # band windows that the refetch chains need, and global-route repair then
 # put their new buffers 45 um off their path (rf1_data[15] -224 ps).
+# The lane's one output, in_tready, is left to the output chains below.
+# With this repeater alone, in the east window nearest the spine, it
+# drove the 200 um to its port (in1_tready, 367 ps of slew after
+# placement in a trial).
 set ingress_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set spine_middle [expr {($spine_x0 + $spine_x1 - [$ingress_repeater getWidth]) / 2}]
 set planted 0
@@ -241,7 +245,7 @@ foreach slice $slices {
   }
   regexp {u_slice(\d+)} [$slice getName] -> number
   foreach iterm [$slice getITerms] {
-    if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set y [lindex [iterm_centre $iterm] 1]
@@ -267,10 +271,14 @@ puts "Ingress repeaters: $planted nets, one buffer each"
 # the egress lanes' BUFx12f overfilled the channel window on their path.
 # A slice's scan output comes out about 730 ps after its clock pin, which
 # leaves some 215 ps for the 330 um from a north slice's pin to its port.
-# A chain from a slice pin is therefore of BUFx16f at most 200 um apart,
-# the last one beside the port: with four BUFx4f 100 um apart, scan_out[5]
-# missed its port budget by 87 ps after the clock tree, in a trial of
-# this flow.
+# A chain from a slice pin is therefore of BUFx16f: with four BUFx4f
+# 100 um apart, scan_out[5] missed its port budget by 87 ps after the
+# clock tree, in a trial of this flow. The first stands beside the pin and
+# the rest at most 150 um apart, as in the hub's chains, with a BUFx4f
+# beside the port. With 200 um steps and none at the pin, the two long
+# steps of a north slice's chain ran 155 um each (sign-off slew: 423.6 ps
+# at out_repeater383_0/A in top-16), where the egress lanes' steps of up
+# to 150 um stayed under the limit.
 set long_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set slice_repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set end_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -285,7 +293,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
-    set placed [chain_output_port $bterm $slice_repeater $slice_repeater 200.0 100.0 out_repeater$chained]
+    set placed [chain_output_port $bterm $slice_repeater $end_repeater 150.0 100.0 out_repeater$chained]
   } else {
     set placed [chain_output_port $bterm $long_repeater $end_repeater 150.0 100.0 out_repeater$chained]
   }

@@ -384,6 +384,20 @@ proc swap_scan_flops {scan_enable} {
   return [llength $flops]
 }
 
+# Site for a chain's repeater near a point: the nearer of the nearest
+# spine point and the nearest repeater window. The bands have no rows in
+# line with the spine, so a port on the south edge below the spine is
+# best served from the spine's end.
+proc chain_site {x y master} {
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set spine_site [list [expr {min(max($x, $spine_x0), $spine_x1 - [$master getWidth])}] \
+    [expr {min(max($y, $spine_y0), $spine_y1 - [$master getHeight])}]]
+  set window_site [repeater_site $x $y [$master getWidth]]
+  set spine_distance [expr {abs([lindex $spine_site 0] - $x) + abs([lindex $spine_site 1] - $y)}]
+  set window_distance [expr {abs([lindex $window_site 0] - $x) + abs([lindex $window_site 1] - $y)}]
+  return [expr {$spine_distance <= $window_distance ? $spine_site : $window_site}]
+}
+
 # Repeaters for an output port far from the pin that drives it, along an
 # L-shaped path: along the driver's column to the port's height, then
 # along the band or channel to the port. The repeaters stand at equal
@@ -391,6 +405,13 @@ proc swap_scan_flops {scan_enable} {
 # driver and the last beside the port, which it alone drives; a point
 # outside the spine goes to the nearest repeater window. Returns the
 # number placed.
+#
+# A slice's output gets a buffer beside its pin as well, and that buffer
+# alone when the port is nearer than min_length. In top-16 the slice's
+# own pin drove the first step of its chain (155 um from a north slice's
+# scan output), and sign-off read 423.6 ps of slew at out_repeater383_0/A;
+# the south slices' refetch outputs and the west slices' in_tready, too
+# near their ports for a chain, met their ports with no buffer at all.
 proc chain_output_port {bterm long_master end_master spacing min_length prefix} {
   set block [ord::get_db_block]
   set outer [$bterm getNet]
@@ -407,6 +428,7 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
   if {$driver_iterm eq "" || [regexp {^TIE} [[$driver getMaster] getName]]} {
     return 0
   }
+  set from_slice [[$driver getMaster] isBlock]
   lassign [iterm_centre $driver_iterm] driver_x driver_y
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -414,7 +436,8 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
   set vertical [expr {$port_y - $driver_y}]
   set horizontal [expr {$port_x - $driver_x}]
   set length [expr {abs($vertical) + abs($horizontal)}]
-  if {$length < [ord::microns_to_dbu $min_length]} {
+  set chained [expr {$length >= [ord::microns_to_dbu $min_length]}]
+  if {!$chained && !$from_slice} {
     return 0
   }
   lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
@@ -426,9 +449,14 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
     set horizontal [expr {$port_x - $driver_x}]
     set length [expr {abs($vertical) + abs($horizontal)}]
   }
-  set segments [expr {int(ceil(double($length) / [ord::microns_to_dbu $spacing]))}]
   set sites {}
   set masters {}
+  if {$from_slice} {
+    set master [expr {$chained ? $long_master : $end_master}]
+    lappend sites [chain_site $driver_x $driver_y $master]
+    lappend masters $master
+  }
+  set segments [expr {$chained ? int(ceil(double($length) / [ord::microns_to_dbu $spacing])) : 0}]
   for {set index 1} {$index <= $segments} {incr index} {
     set distance [expr {double($length) * $index / $segments}]
     if {$distance <= abs($vertical)} {
@@ -440,15 +468,7 @@ proc chain_output_port {bterm long_master end_master spacing min_length prefix} 
       set y $port_y
     }
     set master [expr {$index == $segments ? $end_master : $long_master}]
-    # The nearer of the nearest spine point and the nearest repeater
-    # window. The bands have no rows in line with the spine, so a port on
-    # the south edge below the spine is best served from the spine's end.
-    set spine_site [list [expr {min(max($x, $spine_x0), $spine_x1 - [$master getWidth])}] \
-      [expr {min(max($y, $spine_y0), $spine_y1 - [$master getHeight])}]]
-    set window_site [repeater_site $x $y [$master getWidth]]
-    set spine_distance [expr {abs([lindex $spine_site 0] - $x) + abs([lindex $spine_site 1] - $y)}]
-    set window_distance [expr {abs([lindex $window_site 0] - $x) + abs([lindex $window_site 1] - $y)}]
-    lappend sites [expr {$spine_distance <= $window_distance ? $spine_site : $window_site}]
+    lappend sites [chain_site $x $y $master]
     lappend masters $master
   }
   # The port's name goes with the port to the chain's last net. Left on
