@@ -89,6 +89,47 @@ global_placement {*}$placement_modes -density 0.60 -bin_grid_count 128 -overflow
   -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $hub_blockage
 
+# Port buffers on the chosen inputs only: every other port's net is held
+# by dont_touch meanwhile
+proc buffer_input_ports {names} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getName] ni $names} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  buffer_ports -inputs
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Inputs that reach the top's own logic get their port buffers here, so
+# that the step below moves each buffer into the spine beside its loads,
+# away from the event link's pins at the west edge. Left without one, such
+# ports met logic with no buffer at sign-off (ev_valid in top-16). Inputs
+# that go straight to a slice get theirs after the move, beside the pin.
+proc slice_input {name} {
+  return [expr {[string match in?_t* $name] || [string match rf?_ready $name]
+    || [regexp {^scan_in\[([0-9]|1[0-5])\]$} $name]}]
+}
+set logic_inputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {clk ring_clk} || [slice_input $name]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] && [llength [lsearch -all -inline -regexp -not $loads {^(BUF|INV)}]]} {
+    lappend logic_inputs $name
+  }
+}
+buffer_input_ports $logic_inputs
+puts "Port buffers on inputs into the top's logic: [llength $logic_inputs]"
+
 # The placer leaves a few hundred cells over the slices, bands and
 # channels, drawn towards the ports: about 410 of them the inverters
 # between an output register's QN and its port, beside the port. Each
@@ -144,31 +185,24 @@ foreach tie [list $kit_tie_low $kit_tie_high] {
 }
 
 # Port buffers and repair, then legal placement and the new cells on the
-# supplies. Only the inputs that wire straight to a slice (ingress,
-# refetch ready and scan in, up to 290 um along a band or 200 um over a
-# slice) get port buffers, which the other ports keep off by dont_touch.
-# Their repeaters go in the band windows. Buffers on every port put 2,000
-# more cells in the windows and the channel, and global routing had not
-# ended after six minutes. The slices' scan inputs (chains 0 to 15; the
+# supplies. The inputs that wire straight to a slice (ingress, refetch
+# ready and scan in, up to 290 um along a band or 200 um over a slice)
+# get their port buffers here, beside their pins, and their repeaters go
+# in the band windows. Buffers beside every port's pin put 2,000 more
+# cells in the windows and the channel, and global routing had not ended
+# after six minutes (top-1). The slices' scan inputs (chains 0 to 15; the
 # top's two get their buffers from the scan stage) joined after top-13,
 # where sign-off read up to 401.9 ps of slew at u_slice0's scan_in pins,
 # driven from the south edge by the port's own driver over 168 um of M7
 # (the global route's estimate: 175 ps).
 estimate_parasitics -placement
-set held {}
+set slice_inputs {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![string match in?_t* $name] && ![string match rf?_ready $name]
-      && ![regexp {^scan_in\[([0-9]|1[0-5])\]$} $name]} {
-    $net setDoNotTouch 1
-    lappend held $net
+  if {[slice_input [$bterm getName]]} {
+    lappend slice_inputs [$bterm getName]
   }
 }
-buffer_ports -inputs
-foreach net $held {
-  $net setDoNotTouch 0
-}
+buffer_input_ports $slice_inputs
 
 # Refetch buses of the north slices. They leave the slice's die-side edge
 # in the north band and run about 370 um south over both slices to their
