@@ -152,6 +152,7 @@ report_checks -path_delay max -corner slow -through [get_ports {rf0_valid rf1_va
   -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner slow -to [get_pins u_slice*/in_tvalid] \
   -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 write_db $out_dir/5_grt.odb
 
