@@ -70,7 +70,14 @@ read_top_constraints
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+# The repair's buffers can overfill the spine's north end, above the
+# deadline macro: in a trial on slice-17's views, after 782 repair and 489
+# hold buffers, 18 cells found no site within the legaliser's reach there
+# (DPL-0036). They may then move further, as in the second legalisation.
+if {[catch {detailed_placement} message]} {
+  puts "Legalisation failed ($message); legalising with moves of up to 100 um across and 60 um up or down"
+  detailed_placement -max_displacement {100 60}
+}
 global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
 
 set reports $out_dir/5_grt_timing.rpt
