@@ -213,6 +213,30 @@ foreach {name x y orient} [list \
   }
 }
 
+# M7 blockage along each slice's spine edge. The slice's abstract
+# obstructs M1 to M6 only, so the router ran M7 on the tracks just inside
+# and astride that edge, and the M6 landings of their V6 vias fell in the
+# slice's obstruction or within the 72 nm that M6 needs from it: 31 of
+# top-16's 52 router markers, at x 135.7 um. A V6 landing reaches 27 nm
+# from its track's centre, so the blockage reaches 84 nm into the spine
+# and takes every M7 track whose centre lies within 100 nm of the edge.
+# Over the slice it stops 0.6 um in, short of the grid's M7 straps there.
+set m7 [[ord::get_db_tech] findLayer M7]
+set blockage_over_slice 0.6
+set blockage_into_spine 0.084
+foreach name [lsort [dict keys $slices]] {
+  set box [[dict get $slices $name] getBBox]
+  if {[um [$box xMax]] <= $spine_x0 + 1e-6} {
+    set x0 [expr {$spine_x0 - $blockage_over_slice}]
+    set x1 [expr {$spine_x0 + $blockage_into_spine}]
+  } else {
+    set x0 [expr {$spine_x1 - $blockage_into_spine}]
+    set x1 [expr {$spine_x1 + $blockage_over_slice}]
+  }
+  odb::dbObstruction_create $block $m7 [dbu $x0] [$box yMin] [dbu $x1] [$box yMax]
+  puts [format "M7 blockage beside %s: x %.3f to %.3f um" $name $x0 $x1]
+}
+
 # Timer wheel macros near the spine's east edge with their pins facing
 # west into the logic, one near each end of the spine, clear of the hub.
 # With the macros beside the hub, half the spine's width was lost there and
@@ -300,17 +324,43 @@ block_stretch $spine_x1 $channel_y0 $die_width $channel_y1 $east_windows
 # slice's edge loses its vias to the slice's obstructions (PDN-0195).
 # The spine's rows end at the bands. With rows across the bands there,
 # legalisation put output registers in the bands, beside their pins.
+#
+# The spine's rows stop one site short of the slices. The slice's own M2
+# reaches 13 nm from its edge, and the top's M2 rails, drawn from that
+# edge, met it corner to corner within M2's 20 nm: M2.S.6 at x 135.75 um
+# beside the north-west slice in every run since top-12 (13 in top-16).
+#
+# The windows' rows keep two more rows from the north and south edges. A
+# window's M5 straps reach down to its lowest rail, and in top-16 the
+# south edge pin under a VSS strap near x 240.3 um (M5, 0.4 um long)
+# ended 117 nm short of the strap, too close for the via at the pin's end
+# (M5.S.2 wants 40 nm between line ends). The straps then end 0.9 um from
+# the edge, as they do over the rest of the bands.
+#
+# Rows at the west edge start 28 sites (1.512 um) in. The band pins stand
+# on every M4 and M6 track there, 508 in each band, and with rows from the
+# edge the port buffers stood under and beside them: all 16 of top-16's
+# router markers at that edge lay within 0.8 um of it, where each pin's
+# wire had to drop to a buffer among its neighbours' vias.
 set core_y0 $row_margin
 set core_y1 [expr {$die_height - $row_margin}]
 set clearance [expr {2 * $row_height}]
-set row_regions [list [list $spine_x0 $spine_y0 $spine_x1 $spine_y1]]
+set edge_clearance [expr {2 * $row_height}]
+set west_pin_clearance [expr {28 * $site_width}]
+set row_regions [list [list [expr {$spine_x0 + $site_width}] $spine_y0 [expr {$spine_x1 - $site_width}] $spine_y1]]
 foreach window [concat $west_windows $east_windows] {
   lassign $window x0 x1
-  lappend row_regions [list $x0 $core_y0 $x1 [expr {$spine_y0 - $clearance}]] \
-    [list $x0 [expr {$spine_y1 + $clearance}] $x1 $core_y1]
+  if {$x0 == 0} {
+    set x0 $west_pin_clearance
+  }
+  lappend row_regions [list $x0 [expr {$core_y0 + $edge_clearance}] $x1 [expr {$spine_y0 - $clearance}]] \
+    [list $x0 [expr {$spine_y1 + $clearance}] $x1 [expr {$core_y1 - $edge_clearance}]]
 }
 foreach window $west_windows {
   lassign $window x0 x1
+  if {$x0 == 0} {
+    set x0 $west_pin_clearance
+  }
   lappend row_regions [list $x0 [expr {$channel_y0 + $clearance}] $x1 [expr {$channel_y1 - $clearance}]]
 }
 foreach window $east_windows {

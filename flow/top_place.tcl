@@ -89,6 +89,47 @@ global_placement {*}$placement_modes -density 0.60 -bin_grid_count 128 -overflow
   -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $hub_blockage
 
+# Port buffers on the chosen inputs only: every other port's net is held
+# by dont_touch meanwhile
+proc buffer_input_ports {names} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getName] ni $names} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  buffer_ports -inputs
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Inputs that reach the top's own logic get their port buffers here, so
+# that the step below moves each buffer into the spine beside its loads,
+# away from the event link's pins at the west edge. Left without one, such
+# ports met logic with no buffer at sign-off (ev_valid in top-16). Inputs
+# that go straight to a slice get theirs after the move, beside the pin.
+proc slice_input {name} {
+  return [expr {[string match in?_t* $name] || [string match rf?_ready $name]
+    || [regexp {^scan_in\[([0-9]|1[0-5])\]$} $name]}]
+}
+set logic_inputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {clk ring_clk} || [slice_input $name]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] && [llength [lsearch -all -inline -regexp -not $loads {^(BUF|INV)}]]} {
+    lappend logic_inputs $name
+  }
+}
+buffer_input_ports $logic_inputs
+puts "Port buffers on inputs into the top's logic: [llength $logic_inputs]"
+
 # The placer leaves a few hundred cells over the slices, bands and
 # channels, drawn towards the ports: about 410 of them the inverters
 # between an output register's QN and its port, beside the port. Each
@@ -144,38 +185,31 @@ foreach tie [list $kit_tie_low $kit_tie_high] {
 }
 
 # Port buffers and repair, then legal placement and the new cells on the
-# supplies. Only the inputs that wire straight to a slice (ingress,
-# refetch ready and scan in, up to 290 um along a band or 200 um over a
-# slice) get port buffers, which the other ports keep off by dont_touch.
-# Their repeaters go in the band windows. Buffers on every port put 2,000
-# more cells in the windows and the channel, and global routing had not
-# ended after six minutes. The slices' scan inputs (chains 0 to 15; the
+# supplies. The inputs that wire straight to a slice (ingress, refetch
+# ready and scan in, up to 290 um along a band or 200 um over a slice)
+# get their port buffers here, beside their pins, and their repeaters go
+# in the band windows. Buffers beside every port's pin put 2,000 more
+# cells in the windows and the channel, and global routing had not ended
+# after six minutes (top-1). The slices' scan inputs (chains 0 to 15; the
 # top's two get their buffers from the scan stage) joined after top-13,
 # where sign-off read up to 401.9 ps of slew at u_slice0's scan_in pins,
 # driven from the south edge by the port's own driver over 168 um of M7
 # (the global route's estimate: 175 ps).
 estimate_parasitics -placement
-set held {}
+set slice_inputs {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![string match in?_t* $name] && ![string match rf?_ready $name]
-      && ![regexp {^scan_in\[([0-9]|1[0-5])\]$} $name]} {
-    $net setDoNotTouch 1
-    lappend held $net
+  if {[slice_input [$bterm getName]]} {
+    lappend slice_inputs [$bterm getName]
   }
 }
-buffer_ports -inputs
-foreach net $held {
-  $net setDoNotTouch 0
-}
+buffer_input_ports $slice_inputs
 
 # Refetch buses of the north slices. They leave the slice's die-side edge
 # in the north band and run about 370 um south over both slices to their
 # pins on the south edge. Left to repair, the slice's own output drove the
 # whole route (66 fF, 1.1 ns of slew) and rf0_valid missed by 145 ps. Each
 # bit gets a repeater in the band window beside the slice pin, one in the
-# channel window below it and one in the south band window beside its pin.
+# channel window below it and one in the south band window above its port.
 # Each of the first two drives some 160 um of M7 over a slice, so the delay
 # is mostly the wire's: with BUFx4 at all three sites the buses missed
 # their port budget by 93 ps after placement (rf0_data[45]: 482 ps from
@@ -189,6 +223,13 @@ foreach net $held {
 # the south band, and +32.8 ps with BUFx12f at every site. The middle
 # choice keeps the crowded channel window to a BUFx6f a bit (0.54 um
 # against BUFx4's 0.378 um).
+#
+# The south band's repeater goes to the top of its window, just below the
+# south slice, rather than beside the port at the die's edge. Beside the
+# port it stood 0.5 to 6 um above the edge, so the channel's BUFx6f drove
+# some 180 um, and the worst refetch slews at sign-off from top-13 to
+# top-16 were at these repeaters' inputs (rf1_repeater139_2/A 411.6 ps in
+# top-16).
 set repeaters [lmap name {BUFx12f BUFx6f BUFx6f} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
 set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
 set planted 0
@@ -209,7 +250,7 @@ foreach slice $slices {
     lassign [lmap master $repeaters {$master getWidth}] width0 width1 width2
     set sites [list [repeater_site $x $y $width0] \
       [repeater_site $x $channel_middle $width1] \
-      [repeater_site $port_x 0 $width2]]
+      [repeater_site $port_x $spine_y0 $width2]]
     chain_repeaters $iterm $repeaters $sites rf${number}_repeater$planted
     incr planted
   }
@@ -225,6 +266,10 @@ puts "Refetch repeaters: $planted nets, three buffers each"
 # in3_tvalid, 9.5 ps short at a clock gate inside u_slice3), filled the
 # band windows that the refetch chains need, and global-route repair then
 # put their new buffers 45 um off their path (rf1_data[15] -224 ps).
+# The lane's one output, in_tready, is left to the output chains below.
+# With this repeater alone, in the east window nearest the spine, it
+# drove the 200 um to its port (in1_tready, 367 ps of slew after
+# placement in a trial).
 set ingress_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set spine_middle [expr {($spine_x0 + $spine_x1 - [$ingress_repeater getWidth]) / 2}]
 set planted 0
@@ -234,7 +279,7 @@ foreach slice $slices {
   }
   regexp {u_slice(\d+)} [$slice getName] -> number
   foreach iterm [$slice getITerms] {
-    if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {![string match in_* [[$iterm getMTerm] getName]] || [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set y [lindex [iterm_centre $iterm] 1]
@@ -260,10 +305,14 @@ puts "Ingress repeaters: $planted nets, one buffer each"
 # the egress lanes' BUFx12f overfilled the channel window on their path.
 # A slice's scan output comes out about 730 ps after its clock pin, which
 # leaves some 215 ps for the 330 um from a north slice's pin to its port.
-# A chain from a slice pin is therefore of BUFx16f at most 200 um apart,
-# the last one beside the port: with four BUFx4f 100 um apart, scan_out[5]
-# missed its port budget by 87 ps after the clock tree, in a trial of
-# this flow.
+# A chain from a slice pin is therefore of BUFx16f: with four BUFx4f
+# 100 um apart, scan_out[5] missed its port budget by 87 ps after the
+# clock tree, in a trial of this flow. The first stands beside the pin and
+# the rest at most 150 um apart, as in the hub's chains, with a BUFx4f
+# beside the port. With 200 um steps and none at the pin, the two long
+# steps of a north slice's chain ran 155 um each (sign-off slew: 423.6 ps
+# at out_repeater383_0/A in top-16), where the egress lanes' steps of up
+# to 150 um stayed under the limit.
 set long_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set slice_repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set end_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -278,7 +327,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
-    set placed [chain_output_port $bterm $slice_repeater $slice_repeater 200.0 100.0 out_repeater$chained]
+    set placed [chain_output_port $bterm $slice_repeater $end_repeater 150.0 100.0 out_repeater$chained]
   } else {
     set placed [chain_output_port $bterm $long_repeater $end_repeater 150.0 100.0 out_repeater$chained]
   }
