@@ -490,3 +490,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 22,610 then 6,388 (router passes 0 and 1)
      - 568 of 21,301 top cells changed (2.67%)
      - egress pins on the north edge in order; no access point on u_dispatch.in_data[10]'s D pin, a net the ECO did not touch
+   * - slice-17
+     - rtb_slice
+     - GDS (seven routing passes), swap ECO at a 5 ps target, hold stage, whole sign-off run
+     - +6.5 (flow, extracted); +6.5 at sign-off
+     - 0
+     - +6.4 (flow, FF); +6.4 at sign-off
+     - 0
+     - 0 (router)
+     - 44,081 at synthesis
+     - built from an empty build folder; fine gate groups within 30 um (1,461 cloned gates); routing passes 21,278, 3,191, 2,318, 84, 3, 3, 0 (1,868 s); the first sign-off run read hold -0.4 ps on scan_in[3], mended by one buffer in the new hold stage; SIGNOFF PASS (27 passed), clock slew 45.99 ps at TT

@@ -5,18 +5,18 @@ rtb_slice,bench_full_start_ns,2150.3
 rtb_slice,bench_idle_end_ns,12607.1
 rtb_slice,bench_idle_start_ns,7496.5
 rtb_slice,bench_slice_gbps,115.21
-rtb_slice,cell_area_um2,8711.51
+rtb_slice,cell_area_um2,8830.06
 rtb_slice,core_area_um2,21173.6
 rtb_slice,die_area_um2,21809.2
 rtb_slice,excepted_endpoints,0
 rtb_slice,exceptions,1
-rtb_slice,hold_slack_ns,0.002538
+rtb_slice,hold_slack_ns,0.006383
 rtb_slice,period_ns,1.111
-rtb_slice,power_mw,56.4066
-rtb_slice,setup_slack_ns,-0.006409
+rtb_slice,power_mw,57.8174
+rtb_slice,setup_slack_ns,0.006495
 rtb_slice,synth_cells,44074
-rtb_slice,timed_endpoints,63742
-rtb_slice,wire_length_um,455562
+rtb_slice,timed_endpoints,64900
+rtb_slice,wire_length_um,456992
 rtb_top,bench_event_mps,900.09
 rtb_top,bench_full_end_ns,7260.9
 rtb_top,bench_full_start_ns,2150.3
