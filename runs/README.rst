@@ -500,3 +500,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 44,081 at synthesis
      - built from an empty build folder; fine gate groups within 30 um (1,461 cloned gates); routing passes 21,278, 3,191, 2,318, 84, 3, 3, 0 (1,868 s); the first sign-off run read hold -0.4 ps on scan_in[3], mended by one buffer in the new hold stage; SIGNOFF PASS (27 passed), clock slew 45.99 ps at TT
+   * - top-17
+     - rtb_top
+     - GDS and views (twelve routing passes, swap ECO, hold stage); sign-off's timing, level and layout checks run alone
+     - +5.2 after the swap ECO (flow); +9.6 at sign-off; -35.2 at global route
+     - 0
+     - +4.9 at sign-off (FF)
+     - 0
+     - 67 (router), 22 after the hold stage
+     - 21,522 before the hold stage
+     - slice-17's views, top flow of commit 16d9e97; hold stage ran to its end (18 buffers, 34.9 GB); routing 21 rule errors and 3 shorts, LVS 2 shorts, 24 slew pins and 286 ports open; slack, clocks, crossings and levels pass; no whole run
